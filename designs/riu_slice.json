@@ -1,0 +1,40 @@
+{
+  "top": "riu_slice",
+  "files": [
+    "rtl/riu_pkg.sv",
+    "rtl/riu_sram_256x64.sv",
+    "rtl/riu_clock_gate.sv",
+    "rtl/riu_filter.sv",
+    "rtl/riu_directory.sv",
+    "rtl/riu_writeset.sv",
+    "rtl/riu_drain.sv",
+    "rtl/riu_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [{"port": "core_clk", "period_ns": 1.25, "target_ns": 1.25}],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "riu_tb",
+    "files": [
+      "rtl/riu_reset_sync.sv",
+      "rtl/riu_ingress.sv",
+      "rtl/riu_flit_merge.sv",
+      "rtl/riu_fence.sv",
+      "rtl/riu_regs.sv",
+      "rtl/riu_top.sv",
+      "tb/riu_tb.sv"
+    ],
+    "instance": "dut.u_slice0",
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/riu_model.py",
+  "macros": ["fakeram_256x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/riu_slice/config.mk", "sdc": ["constraints/riu_slice.func.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
