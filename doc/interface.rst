@@ -272,7 +272,8 @@ count rises by the number of bits set in its sharer mask. An acknowledgment
 lowers the named epoch's count by its count field. When both happen in one
 cycle for one epoch, both apply. An acknowledgment that names an epoch that
 is not closed, or that would take the count below zero, is dropped and sets
-a bit of ``ERROR``; the count never wraps. ``ack_ready`` is high whenever the
+a bit of ``ERROR``; the count never wraps. An acknowledgment with count 0
+that names a closed epoch is taken and changes nothing. ``ack_ready`` is high whenever the
 unit is out of reset and the directory sweep has ended.
 
 A fence retires when its epoch is the oldest closed one, every slice has
@@ -359,7 +360,8 @@ before it. Directory accesses wait while the directory sweep runs.
 Reset
 -----
 
-``rst_n`` must be held low for at least 16 cycles of ``core_clk``. While
+``rst_n`` must be held low for at least 16 cycles of ``core_clk``, with the
+clock running, because the logic behind the synchronizer resets synchronously. While
 it is low, and until the directory sweep ends, every ready output
 (``wr0_ready``, ``wr1_ready``, ``fence_ready``, ``ack_ready``) is low,
 ``flit_valid``, ``cmpl_valid`` and ``reg_ack`` are low, and no request is

@@ -1,0 +1,191 @@
+Design review
+=============
+
+The architecture plan was reviewed before design work by readers who had no
+part in it and were given only the requirements and the plan. They worked
+concrete cases through it, recomputed its budgets and reported only faults
+that they could show with a failing case. The plan was then fixed. Rows DR-1
+to DR-16 are that review's findings, and rows R2-1 to R2-3 come from a second
+reading of the fixed plan.
+
+Bench entries are ``+test=NAME`` runs of tb/riu_tb.sv. The two Murphi models
+are run by ``make model``. None of the tests or runs below had been run when
+this table was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - DR-1
+     - A directory load takes the slice's slot while a write waits in the
+       slice's input register. The slice input cannot stall, so the next item
+       overwrites the write and it is never logged.
+     - serious
+     - Directory loads and reads are items of the slice's stream, granted a
+       slot by the ingress arbiter. The slice input never stalls.
+     - bench ``directory``
+   * - DR-2
+     - Epoch numbers come back every fourth fence. A filter entry inserted
+       just after a fence marker's clear survives into epoch e+4, and a write
+       to that page there is dropped as a repeat, so its sharers keep stale
+       data.
+     - serious
+     - Filter entries carry a generation. A fence marker advances it at E2
+       and clears all entries at E4.
+     - bench ``filter``, slice pipeline model
+   * - DR-3
+     - Page P is logged with sharers {1}. A directory load makes them {1, 5}.
+       A second write to P in the same epoch matches the filter and is
+       dropped, so GPU 5 is never invalidated.
+     - serious
+     - A directory write advances the generation and clears the filter at
+       E4, as a fence marker does.
+     - bench ``filter``
+   * - DR-4
+     - The last flit of an epoch reaches the spine's FIFO and sets drain-done
+       while ``flit_`` has no credits. With the count still zero, the fence
+       completes before the flit is sent.
+     - serious
+     - Drain-done is set when the last flit leaves the ``flit_`` output
+       register, in the cycle of its count update, or when a done marker is
+       taken from the FIFO.
+     - bench ``backpressure``, message model
+   * - DR-5
+     - 256 pages are logged with mask 0x0002, then a 257th with 0x0004. The
+       invalidate-all carries only 0x0004, so GPU 1 keeps 256 stale pages.
+     - serious
+     - The epoch's sharer union takes every write's mask from the first
+       write on, and the invalidate-all carries the union.
+     - bench ``overflow``
+   * - DR-6
+     - A write that waits behind the other stream or a fence marker for its
+       slice's slot takes 8 cycles to reach the write-set.
+     - serious
+     - No design change. The 7-cycle bound is specified for writes that do
+       not wait for the slot. The contended worst case is reported, not
+       bounded.
+     - bench ``workload`` (figure ``bench_log_latency``, contended worst case
+       printed)
+   * - DR-7
+     - The unit is reset with acknowledgments outstanding. They arrive after
+       the sweep and name an epoch that is now empty, so the 15-bit count
+       wraps and the epoch never retires, or a later fence completes early.
+     - serious
+     - The link controller shares the unit's reset and discards them
+       (doc/integration.rst). An acknowledgment that would underflow a count,
+       or names an epoch that is not closed, is dropped and sets a sticky bit
+       in ``ERROR``.
+     - bench ``reset``
+   * - DR-8
+     - The E1 path to the far slices (skid register, 19-input XOR fold,
+       grant, steering and about 230 um of wire) comes to 864 ps with derates
+       against the top's share of 850 ps.
+     - serious
+     - The page hash moves ahead of the skid register into E0, which has
+       about 0.7 ns after its input delay.
+     - placed top timing at SS (runs/), worst E1 paths listed
+   * - DR-9
+     - Counted from the clock port, the ``reg_`` output register, clocked at
+       about 440 ps, misses its 650 ps output delay by 52 ps. ``cmpl_`` had
+       no edge and 250 um more wire.
+     - serious
+     - Port budgets count from the mean clock arrival at the registers, as
+       the sign-off command does. ``cmpl_`` goes on the leg's south edge with
+       its register beside the pins.
+     - top sign-off timing ports, both modes
+   * - DR-10
+     - With one acknowledgment a cycle, each for one sharer, a flit with k
+       sharers needs k cycles, so sustained flits drop to 1/k a cycle.
+     - minor
+     - The acknowledgment carries a count, subtracted in the same one-cycle
+       update.
+     - bench ``workload`` (multi-sharer masks)
+   * - DR-11
+     - The completion was to carry the 64-bit fence payload and an overflow
+       flag in 64 bits.
+     - minor
+     - Bits 62 to 0 return ``fence_data[62:0]``, bit 63 is the overflow flag
+       and ``fence_data[63]`` is reserved.
+     - bench ``overflow`` (completion of the overflowed epoch)
+   * - DR-12
+     - Four credits against a five-cycle slice-to-spine credit loop. A slice
+       draining alone sends 0.8 flit a cycle.
+     - minor
+     - FIFO depth and credits cover the loop plus one, six.
+     - bench ``drain_alone``
+   * - DR-13
+     - Retirement is in order, so a fence whose last acknowledgment came early
+       waits for the fence ahead and completes after more than 5 cycles.
+     - minor
+     - The bound counts from the later of the fence's last acknowledgment and
+       the completion of the fence ahead.
+     - bench ``epochs`` (one acknowledgment freeing three fences)
+   * - DR-14
+     - Power and IR drop were planned at TT, while the targets stand at SS
+       (0.63 V, 100 C), where the same drop is a larger share of the supply.
+     - minor
+     - Power and IR drop at SS in both limits files, with every SRAM counted
+       active at 1.8 mW.
+     - sign-off power and ir at both levels
+   * - DR-15
+     - Three 42 um SRAMs with their halos need about 130 um, the whole
+       planned slice height.
+     - minor
+     - The SRAM columns set the core height (at least 132 um), and the width
+       follows from 54% utilization.
+     - floorplan check script scripts/check_floorplan.py
+   * - DR-16
+     - With the rows mirrored about H/2, the spine channel straddles the
+       notch's bottom edge and cannot run east into the leg.
+     - minor
+     - The notch's bottom edge is the spine channel's top edge, about 0.45 H
+       below the top.
+     - floorplan check script scripts/check_floorplan.py
+   * - R2-1
+     - The top's IR-drop check had no figure for the slices' current: 24
+       SRAMs at 1.8 mW (43.2 mW, about 69 mA at 0.63 V) plus the slices'
+       logic, all through the top's M8 and M9 grid to the slices' M5 pins.
+       Counting only the spine's load, the top could pass its 2% while the
+       real total exceeded 3%.
+     - serious
+     - No figure is added to the locked limits. The sign-off command counts
+       each hardened block at the power of its own sign-off run, drawn at its
+       supply pins.
+     - the top's sign-off ir check, open until it has run with the slice's
+       views
+   * - R2-2
+     - The flit port's starting credit count was not agreed with the link
+       controller. Starting at zero and returning credits only for consumed
+       flits deadlocks. Starting at N while the link also advertises its
+       buffers by pulses overruns them. A link model that follows the RTL
+       passes either way.
+     - serious
+     - The counter resets to ``FLIT_CREDITS`` = 8, the link controller's
+       guaranteed buffer depth, and a credit pulse returns only for a
+       consumed flit (doc/interface.rst). A pulse above 8 is dropped and sets
+       ``ERROR`` bit 2.
+     - bench ``credits`` (link model with 8 buffers that fails on overrun,
+       extra pulse sets the error bit)
+   * - R2-3
+     - The plan gave the slice four credits, while the merge FIFO needs at
+       least six for the five-cycle loop. A slice draining alone then sends
+       0.8 flit a cycle, and a throughput test with all slices draining
+       still measures 1.0.
+     - minor
+     - One parameter, ``SLICE_CREDITS`` = 6, sets both the slice's credits
+       and the FIFO depth.
+     - bench ``drain_alone`` (one slice draining alone, one flit a cycle)
+
+The readers also checked and found sound the 6-cycle uncontended write path
+with the SRAM's registered read, the open write-set and the drain never
+sharing a macro, 15-bit counters (at most 4 x 256 x 16 = 16,384), the flit
+layout (252 of 256 bits), the 38-bit page recovered from tag, set and slice,
+the pin counts on every edge, the M6 capacity for the buses, the SRAM read
+and tag compare in about 580 ps, clock insertion recomputed at about 480 ps
+against the 595 ps limit, and about 11 scan chains a slice, where 12 are
+planned.
