@@ -213,17 +213,24 @@ Operation
 Writes
 ~~~~~~
 
-A write observation is steered to the slice of its page. The slice looks the
-page up in its directory. A write that misses, or hits an entry that is not
-replicated, is not logged and counts in the slice's ``MISSES`` register. A
-write whose page matches a recent write of the same epoch (the repeat
-filter, ``FILTER_DEPTH`` pages, first in first out) is dropped and counts in
-``REPEATS``; the filter forgets everything at each fence and each directory
-write. Any other write is logged in the open epoch's write-set with the
-entry's sharer mask and counts in ``LOGGED``. A write-set holds 256 pages.
-A write that finds it full is not stored, counts in ``OVERFLOWS``, and marks
-the epoch overflowed in that slice. Every logged or overflowing write's mask
-is ORed into the slice's sharer union for the epoch.
+A write observation is steered to the slice of its page, which decides its
+fate in this order:
+
+1. Repeat. The slice's repeat filter holds the last ``FILTER_DEPTH`` pages
+   that were not repeats, first in first out, and forgets them all at each
+   fence and each directory write. A write whose page is among them is
+   dropped and counts in ``REPEATS``, whatever the directory holds.
+2. Miss. A write that misses the directory, or hits an entry that is not
+   replicated, is not logged and counts in ``MISSES``. Its page still
+   enters the filter.
+3. Overflow. A write-set holds 256 pages. A write that finds it full is not
+   stored, counts in ``OVERFLOWS``, and marks the epoch overflowed in that
+   slice.
+4. Otherwise the write is logged in the open epoch's write-set with the
+   entry's sharer mask and counts in ``LOGGED``.
+
+Every logged or overflowing write's mask is ORed into the slice's sharer
+union for the epoch.
 
 A write accepted in cycle t without contention is in the write-set at the
 edge that ends cycle t+5, and shows in ``LOGGED`` from cycle t+6 (the
