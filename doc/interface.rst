@@ -262,7 +262,7 @@ epoch's write-set, oldest epoch first, one entry a cycle. It keeps four open
 flits, each with its own sharer mask. A page joins the open flit of its mask;
 a flit that reaches six pages is sent. A page with a new mask opens a new
 flit; if all four are open, the oldest open flit is sent first. At the end of
-the epoch every open flit is sent. An overflowed epoch sends one
+the epoch every open flit is sent, oldest (first opened) first. An overflowed epoch sends one
 invalidate-all flit with the slice's sharer union instead. A slice with
 nothing to send for an epoch sends nothing for it.
 

@@ -14,6 +14,25 @@ sdc = ["constraints/riu_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/riu_top.shift.sdc"]
 
+# rst_n is asserted at any time and released through the two-stage synchronizer in riu_reset_sync
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous reset from outside the unit, released through riu_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "rst_n is held high while the chains shift; its release is checked in the functional mode"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are put in during layout; the RTL declares the scan ports and ties scan_out low"
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
