@@ -158,8 +158,9 @@ and the chip, is not part of it. The 24 SRAMs are counted at 1.8 mW each,
 Scan
 ----
 
-The unit has ``SCAN_CHAINS`` = 72 chains, twelve inside each slice and 24 in
-the spine, none over 300 flops. The count is fixed after first synthesis.
+The unit has ``SCAN_CHAINS`` = 82 chains, fourteen inside each slice and 26 in
+the spine, none over 300 flops. The count was fixed after first synthesis
+(runs/cell_counts.rst).
 ``scan_in`` and ``scan_out`` are on the leg's south edge. Shift runs at
 100 MHz on ``core_clk`` with ``scan_en`` held high, and every clock gate in
 the unit is open while it is. ``scan_en`` must be held low in functional

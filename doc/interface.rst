@@ -144,7 +144,7 @@ Ports
    * - ``scan_in``, ``scan_out``
      - in, out
      - ``SCAN_CHAINS``
-     - scan chain ends (72: twelve in each slice, then 24 in the spine)
+     - scan chain ends (82: fourteen in each slice, then 26 in the spine)
 
 Data formats
 ------------
@@ -495,7 +495,7 @@ registered inside the slice, and every spine end is registered too.
      - one slot freed in the spine's FIFO for this slice
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, out
-     - 1, 12, 12
+     - 1, 14, 14
      - scan
 
 The slice starts with ``SLICE_CREDITS`` (6) credits, equal to the depth of

@@ -154,7 +154,7 @@ writes to the same page exactly as the stream orders them.
 Repeat filter
 ~~~~~~~~~~~~~
 
-The filter holds ``FILTER_DEPTH`` pages (32 planned, 16 to 48 allowed), each
+The filter holds ``FILTER_DEPTH`` pages (48, set at first synthesis), each
 with a generation number, replaced first in first out. A write at E2 is a
 repeat if its page matches a valid entry of the current generation, or an
 older write of the same generation that is still in E3 or E4. Repeats are
@@ -350,8 +350,8 @@ Sizes
      - about 111,000
      - 4 x 24,000 + 15,000
    * - ``FILTER_DEPTH``
-     - 32
-     - 16 to 48 allowed, set from first synthesis
+     - 48
+     - 16 to 48 allowed; 48 comes nearest the slice estimate at first synthesis
    * - ``SLICE_CREDITS``
      - 6
      - five-cycle credit loop plus one
@@ -753,12 +753,12 @@ Scan
 
 Scan shifts at 100 MHz on ``core_clk`` with ``scan_en`` held high, and the
 clock gates are open while it is. Chains stay inside one slice or inside
-the spine, and none holds more than 300 flops. ``SLICE_CHAINS`` = 12 and
-``SPINE_CHAINS`` = 24 in ``riu_pkg``, so the unit has 4 x 12 + 24 = 72 chains.
-Both counts are fixed after first synthesis. Twelve chains hold up to 3,600
-flops in a slice, and 24 hold up to 7,200 in the spine. The spine's flit
-FIFOs already take 6,144 of those, so ``SPINE_CHAINS`` is the count most
-likely to rise.
+the spine, and none holds more than 300 flops. ``SLICE_CHAINS`` = 14 and
+``SPINE_CHAINS`` = 26 in ``riu_pkg``, so the unit has 4 x 14 + 26 = 82 chains.
+Both counts were fixed after first synthesis (runs/cell_counts.rst): a slice
+at ``FILTER_DEPTH`` 48 has 3,933 flops, 281 a chain, and the spine has 7,363
+scan flops, 284 a chain, the two flops of the reset synchronizer staying off
+the chains.
 
 Known risks
 -----------

@@ -19,8 +19,8 @@ package riu_pkg;
   localparam int FLIT_CREDITS = 8;
 
   // scan chains: per slice, and in the spine
-  localparam int SLICE_CHAINS = 12;
-  localparam int SPINE_CHAINS = 24;
+  localparam int SLICE_CHAINS = 14;
+  localparam int SPINE_CHAINS = 26;
   localparam int SCAN_CHAINS = SLICES * SLICE_CHAINS + SPINE_CHAINS;
 
   // cycles of the directory sweep after reset

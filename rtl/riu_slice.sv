@@ -7,7 +7,7 @@
 module riu_slice
   import riu_pkg::*;
 #(
-  parameter int FILTER_DEPTH = 32
+  parameter int FILTER_DEPTH = 48
 ) (
   input  logic                    core_clk,
   input  logic                    rst_n,

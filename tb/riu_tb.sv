@@ -4,7 +4,7 @@ module riu_tb;
   timeprecision 1ps;
 
   // unit constants
-  localparam int SCAN_CHAINS = 72;
+  localparam int SCAN_CHAINS = 82;
   localparam int FLIT_CREDITS = 8;
   localparam int SWEEP_CYCLES = 256;
   localparam int RESET_GRACE = 4;
