@@ -1,0 +1,96 @@
+# Checks that stop the flow, for the hooks of both levels
+
+# Read the SDC again with object queries that fail when they find nothing
+# (queries given -quiet excepted), so a constraint that matches nothing
+# stops the flow instead of being dropped with a warning.
+proc riu_read_sdc_strict {sdc} {
+  set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+  foreach query $queries {
+    rename $query ::riu_loose_$query
+    proc ::$query {args} [string map [list QUERY $query] {
+      set found [::riu_loose_QUERY {*}$args]
+      if {[llength $found] == 0 && [lsearch -exact $args -quiet] < 0} {
+        error "SDC: QUERY $args matches nothing"
+      }
+      return $found
+    }]
+  }
+  set failed [catch {read_sdc $sdc} message]
+  foreach query $queries {
+    rename ::$query {}
+    rename ::riu_loose_$query ::$query
+  }
+  if {$failed} {
+    error "riu_read_sdc_strict: $message"
+  }
+  puts "SDC check: every object query in [file tail $sdc] matches"
+}
+
+# Every endpoint constrained, every register clocked, no loop
+# Messages that the timer logs on the way (library notes, tagged in square
+# brackets) are not findings of the check and are passed over.
+proc riu_check_constraints {report} {
+  check_setup -verbose > $report
+  set channel [open $report]
+  set findings [lsearch -all -inline -not -regexp [split [string trim [read $channel]] \n] {^(\[|$)}]
+  close $channel
+  if {[llength $findings] > 0} {
+    error "riu_check_constraints: constraints leave gaps, see $report\n[join [lrange $findings 0 9] \n]"
+  }
+  puts "Constraint check: no unconstrained endpoint, unclocked register or loop"
+}
+
+# Macros placed inside the core, apart from each other, not rotated
+proc riu_check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set name [$inst getName]
+    if {![$inst isPlaced]} {
+      error "riu_check_macros: $name is not placed"
+    }
+    if {[lsearch -exact {R0 MX MY R180} [$inst getOrient]] < 0} {
+      error "riu_check_macros: $name is turned to [$inst getOrient]"
+    }
+    set box [$inst getBBox]
+    set x0 [$box xMin]
+    set y0 [$box yMin]
+    set x1 [$box xMax]
+    set y1 [$box yMax]
+    if {$x0 < [$core xMin] || $y0 < [$core yMin] || $x1 > [$core xMax] || $y1 > [$core yMax]} {
+      error "riu_check_macros: $name lies outside the core"
+    }
+    foreach other $boxes {
+      lassign $other other_name ox0 oy0 ox1 oy1
+      if {$x0 < $ox1 && $ox0 < $x1 && $y0 < $oy1 && $oy0 < $y1} {
+        error "riu_check_macros: $name overlaps $other_name"
+      }
+    }
+    lappend boxes [list $name $x0 $y0 $x1 $y1]
+  }
+  puts "Macro check: [llength $boxes] macros inside the core and apart"
+}
+
+# Every supply pin on a net, and every supply net's grid connected
+proc riu_check_supplies {args} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {($type == "POWER" || $type == "GROUND") && [$iterm getNet] == "NULL"} {
+        error "riu_check_supplies: [$inst getName]/[[$iterm getMTerm] getName] is on no net"
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    set type [$net getSigType]
+    if {$type == "POWER" || $type == "GROUND"} {
+      check_power_grid -net [$net getName] {*}$args
+    }
+  }
+  puts "Supply check: every supply pin joined and every grid connected"
+}

@@ -1,0 +1,113 @@
+Runs
+====
+
+Each row is one run of a level's flow, by level and oldest first. Slack is in ps at the
+slow corner (setup) and the fast corner (hold). Until the clock tree is
+built the clocks are ideal, and until routing the parasitics are estimated
+from placement. Overflow is the global router's, or the placer's density
+overflow where the run stopped before routing. Area is the standard-cell
+area, taps included, against the die. A figure that a record does not give
+is marked so. The records named in the last column
+give the paths, the cause and the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - date
+     - commit
+     - level, setting
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - 2026-12-22
+     - f8d2db8
+     - ``riu_slice``, ``FILTER_DEPTH`` 48, 12 chains
+     - floorplan, stopped at the scan stitch
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 2,230 (estimate) in 95.2 x 137.2
+     - `slice_fd48_scan.rst`_
+   * - 2026-12-22
+     - f8d2db8
+     - ``riu_slice``, ``FILTER_DEPTH`` 40, 12 chains
+     - detailed placement
+     - +136.5
+     - 0
+     - +1.1
+     - 0.098 (placement)
+     - not run
+     - 2,156 in 91.9 x 137.2
+     - `slice_place_fd40.rst`_
+   * - 2026-12-22
+     - 7843d85
+     - ``riu_slice``, ``FILTER_DEPTH`` 48, 14 chains
+     - detailed placement
+     - +169.0
+     - 0
+     - +0.9
+     - 0.0995 (placement)
+     - not run
+     - 2,384 in 94.8 x 137.2
+     - `slice_place_fd48.rst`_
+   * - 2026-12-22
+     - before 80c8cf4
+     - ``riu_top``, trial netlist, no placement region
+     - detailed placement
+     - -302.8
+     - -7,440.6
+     - -3.5
+     - not given
+     - not run
+     - not given
+     - `top_regions.rst`_
+   * - 2026-12-22
+     - before 80c8cf4
+     - ``riu_top``, trial netlist, leg units fenced
+     - detailed placement
+     - -389.1
+     - -31,667.6
+     - +8.5
+     - not given
+     - not run
+     - not given
+     - `top_regions.rst`_
+   * - 2026-12-22
+     - 80c8cf4
+     - ``riu_top`` on early slice views
+     - detailed placement
+     - -655.9 at scan chain ends, +49.4 elsewhere
+     - -37,102.6
+     - -3.4
+     - 0.100 (placement)
+     - not run
+     - 3,240 in 258.3 x 159.8, notched
+     - `top_place.rst`_
+   * - 2026-12-22
+     - 80c8cf4
+     - ``riu_top``, scripted H-tree
+     - clock tree
+     - -59.4 apart from scan chain ends
+     - not given
+     - +7.7
+     - not given
+     - not run
+     - not given
+     - `top_htree.rst`_
+
+.. _slice_fd48_scan.rst: slice_fd48_scan.rst
+.. _slice_place_fd40.rst: slice_place_fd40.rst
+.. _slice_place_fd48.rst: slice_place_fd48.rst
+.. _top_regions.rst: top_regions.rst
+.. _top_place.rst: top_place.rst
+.. _top_htree.rst: top_htree.rst
+
+The cell counts at first synthesis, and the choice of ``FILTER_DEPTH`` that
+follows from them, are in `cell_counts.rst <cell_counts.rst>`_.
