@@ -150,3 +150,4 @@ FORCE:
 
 -include model/model.mk
 -include flow/riu_top/top.mk
+include ci.mk

@@ -1,0 +1,31 @@
+# Checks run on every landing (make ci). Each line of CI_STEPS is one check;
+# the function checks of both levels run beside the layout steps.
+
+CI_OUT := $(BUILD)/ci
+CI_JOBS ?= 4
+
+.PHONY: ci ci-function-top ci-function-slice ci-layout
+
+ci:
+	@rm -rf $(CI_OUT) && mkdir -p $(CI_OUT)
+	@$(MAKE) --no-print-directory -k -j 3 ci-function-top ci-function-slice ci-layout || true
+	@$(PYTHON) scripts/ci_summary.py $(CI_OUT)
+
+ci-function-top:
+	@scripts/ci_step.sh $(CI_OUT) function_top \
+	  signoff run signoff/riu_top.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_OUT)/signoff_top
+
+ci-function-slice:
+	@scripts/ci_step.sh $(CI_OUT) function_slice \
+	  signoff run signoff/riu_slice.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_OUT)/signoff_slice
+
+ci-layout:
+	@scripts/ci_step.sh $(CI_OUT) place_slice $(MAKE) --no-print-directory place-slice
+	@scripts/ci_step.sh $(CI_OUT) eqcheck_slice $(MAKE) --no-print-directory eqcheck-slice
+	@scripts/ci_step.sh $(CI_OUT) early_slice \
+	  signoff run signoff/riu_slice.toml --early $(BUILD)/riu_slice/place/riu_slice.def -j $(CI_JOBS) --out $(CI_OUT)/early_slice
+	@scripts/ci_step.sh $(CI_OUT) synth_top $(MAKE) --no-print-directory synth-top
+	@scripts/ci_step.sh $(CI_OUT) early_top \
+	  signoff run signoff/riu_top.toml --early $(BUILD)/riu_top/synth/riu_top.v -j $(CI_JOBS) --out $(CI_OUT)/early_top
+	@scripts/ci_step.sh $(CI_OUT) floorplan_check $(MAKE) --no-print-directory floorplan-check
+	@scripts/ci_step.sh $(CI_OUT) floorplan_check_bad_input $(MAKE) --no-print-directory floorplan-check-selftest

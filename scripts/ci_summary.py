@@ -1,0 +1,36 @@
+"""Summary of the CI checks: one line each, then the pass and fail counts."""
+
+import pathlib
+import sys
+
+EXPECTED = [
+    "function_top",
+    "function_slice",
+    "place_slice",
+    "eqcheck_slice",
+    "early_slice",
+    "synth_top",
+    "early_top",
+    "floorplan_check",
+    "floorplan_check_bad_input",
+]
+
+out = pathlib.Path(sys.argv[1])
+passed = 0
+failed = 0
+for name in EXPECTED:
+    status_file = out / f"{name}.status"
+    if not status_file.exists():
+        print(f"FAIL {name}: did not run")
+        failed += 1
+        continue
+    status, seconds = status_file.read_text().split()
+    if status == "0":
+        print(f"PASS {name} ({seconds} s)")
+        passed += 1
+    else:
+        print(f"FAIL {name}: exit {status} ({seconds} s), log {out / (name + '.log')}")
+        failed += 1
+
+print(f"{passed} passed, {failed} failed")
+sys.exit(1 if failed else 0)
