@@ -9,7 +9,6 @@ set outside [at_mean_arrival core_clk]
 # Every slice port meets a register just inside the slice, and the spine registers its own end. The slice keeps
 # 400 ps of the functional cycle, and the spine's flop, the top's wires and its logic get the other 850 ps.
 set port_budget [expr {$shift_mode ? $clock_period / 2 : 850}]
-set scan_budget [expr {$clock_period / 2}]
 
 # Reset pipeline and slice number
 set_input_delay {*}$outside -max $port_budget [get_ports {rst_n slice_id[*]}]
@@ -36,6 +35,10 @@ set_input_delay {*}$outside -max $port_budget [get_ports flit_credit]
 set_input_delay {*}$outside -min 0 [get_ports flit_credit]
 
 # Scan
+# The chain ends take the slice's functional budget, tighter than the half period that the top gives its own
+# scan ports, because the scan data input of a scan flop is timed in the functional mode too and the top still
+# has to cross from the leg's south edge to the slice.
+set scan_budget [expr {$shift_mode ? $clock_period / 2 : $port_budget}]
 set_input_delay {*}$outside -max $scan_budget [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$outside -max $scan_budget [get_ports {scan_out[*]}]

@@ -8,3 +8,8 @@ source $constraints/riu.clock.sdc
 # scan_en is left free here, so repair also sees the shift paths and fixes their hold. The sign-off modes
 # hold it at 0 or 1.
 source $constraints/riu_top.ports.sdc
+
+# scan_en changes only while the chains shift at 10 ns, where the shift mode times it; the functional mode holds
+# it at 0. Eight functional cycles are allowed here so that repair does not buffer it for 800 MHz.
+set_multicycle_path -setup 8 -from [get_ports scan_en]
+set_multicycle_path -hold 7 -from [get_ports scan_en]
