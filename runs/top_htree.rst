@@ -1,27 +1,27 @@
 Top clock tree: scripted H and balanced spine branches
-=====================================================
+======================================================
 
 This run built the clock of the placed top of `top_place.rst
-<top_place.rst>`_ with ``make cts-top POST_FLOORPLAN_TCL=`` on 2026-12-22.
-``scripts/htree.tcl`` lays the H before the tree builder runs, and
-``flow/riu_top/post_cts.tcl`` balances the spine against the slices, reads
-the SDC again for the built tree and repairs. Parasitics are still estimated
-from the placement, and the slices are the early abstract, so the latencies
-that include a slice are estimates.
+<top_place.rst>`_ with ``make cts-top`` on 2026-12-22. ``scripts/htree.tcl``
+lays the H before the tree builder runs, and ``flow/riu_top/post_cts.tcl``
+balances the spine against the slices, reads the SDC again for the built
+tree and repairs. Parasitics are still estimated from the placement, and the
+slices are the early abstract, so the latencies that include a slice are
+estimates.
 
 The H
 -----
 
 ``core_clk`` enters on M7 at the middle of the leg's south edge
-(225.9, 0.1). A BUFx16f beside the pin drives the trunk 149.5 um north
+(232.0, 0.1). A BUFx16f beside the pin drives the trunk 149.5 um north
 through the leg to the middle of the spine channel (y = 149.58 um, halfway
 between the north and south clock pins), where a second BUFx16f turns it
 west. A third one stands at the centre between the slice columns
-(x = 96.68 um) and drives the bar, whose ends carry a BUFx12f each under the
-clock pin columns (x = 48.30 and 145.07 um). Each end feeds two taps, a
+(x = 99.18 um) and drives the bar, whose ends carry a BUFx12f each under the
+clock pin columns (x = 49.50 and 148.86 um). Each end feeds two taps, a
 BUFx6f in the first free row next to each slice's halo, 2.16 um from the
-slice's edge, so all four taps and their wires are mirror images. The H's nets get a
-rule of double width and spacing on M6 and M7.
+slice's edge, so all four taps and their wires are mirror images. The H's
+nets get a rule of double width and spacing on M6 and M7.
 
 The spine's registers leave the trunk where it turns west, at the top of
 the leg near most of them, on two branches: one for the 1,293 plain
@@ -54,10 +54,11 @@ timing is repaired.
 
 .. code-block:: text
 
-    htree balance: htree_spine/A                      1293 registers,  262.7 ->  440.7 ps
+    htree balance: slice insertion 220 ps from its timing view
+    htree balance: htree_spine/A                      1293 registers,  278.4 ->  456.1 ps
     htree balance: u_flit_merge.g_fifo\[3\].g_entry\[0\].u_gate.u_icg/CLK
-                                                       253 registers,  355.5 ->  437.9 ps
-    htree balance: taps at 228.7 ps, target 448.7 ps, 62 pads
+                                                       253 registers,  365.1 ->  447.7 ps
+    htree balance: taps at 230.3 ps, target 450.3 ps, 60 pads
 
 .. list-table::
    :header-rows: 1
@@ -70,35 +71,29 @@ timing is repaired.
      - 5
    * - arrival at the slice clock pins
      - 288.6 to 288.9 ps
-     - 225.3 to 225.4 ps
+     - 226.9 to 227.0 ps
    * - tap-to-tap skew, slow and fast
      - 0.3 ps, 0.2 ps
      - 0.1 ps, 0.1 ps
    * - spine registers' arrival
      - 267.8 to 488.4 ps
-     - 424.3 to 456.9 ps
+     - 419.3 to 464.6 ps
    * - slice registers' arrival (tap plus 220 ps, estimate)
      - 509 ps
-     - 445 ps
+     - 447 ps
 
 The first H ran on an earlier placement, with a slice 89.64 um wide and a
 slice view without insertion, and its slack was never read against the
-built tree, so its column is a guide only. After repair this run keeps a
-worst setup slack of -59.4 ps apart from the scan chain ends, and +7.7 ps
-of hold. Insertion
-delay across both levels comes to about 457 ps against the limit of 595 ps,
-and the spine's registers lie within 21 ps below and 12 ps above the
-slices' estimated 445 ps. Repair added 951 hold buffers, under 3% of the
-spine's cell area.
+built tree, so its column is a guide only.
 
-The worst functional path left after repair runs inside the merge, from a
-FIFO read pointer in the channel to the sharer count in the leg, through
-1.24 ns of logic and repeaters (-59.4 ps). With ideal clocks it had
-+49.4 ps. On the built tree its capture register is clocked 19 ps before
-its launch register once the common part of the clock is credited, and the
-rest of the loss is on the data side, which this run did not break down. The E1 paths to the far
-slices keep +290.8 ps, and the fastest slice-to-spine hold path keeps
-+17.8 ps.
+After repair this run keeps a worst setup slack of -1.9 ps apart from the
+scan chain ends, on ``wr0_data[3]`` into the ingress, where the page hash
+follows the write stream's 500 ps input budget, and +8.6 ps of hold.
+Insertion delay across both levels comes to at most 465 ps against the
+limit of 595 ps, and the spine's registers lie between 31 ps below and
+14 ps above the target of 450.3 ps. The E1 paths to the far slices keep
++197.1 ps, and the fastest slice-to-spine hold path keeps +18.6 ps. Repair
+added 1,300 hold buffers (105 um2, 3.3% of the spine's cell area).
 
 Not run or not checked
 ----------------------

@@ -1,0 +1,75 @@
+# riu_top: the spine's logic and the four riu_slice macros
+
+RIU_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+RIU_ROOT := $(abspath $(RIU_FLOW_DIR)/../..)
+include $(RIU_ROOT)/flow/common/asap7.mk
+
+export DESIGN_NAME = riu_top
+export DESIGN_NICKNAME = riu_top
+export PLATFORM = asap7
+
+# synthesis is done before the flow starts; the netlist is copied in
+RIU_SDC ?= $(RIU_ROOT)/constraints/riu_top.flow.sdc
+export VERILOG_FILES = $(RESULTS_DIR)/1_2_yosys.v
+export SDC_FILE = $(RIU_SDC)
+
+# Slice views: the slice's own once its flow has written them, else the early estimate
+RIU_SLICE_OWN_VIEWS = $(RIU_ROOT)/build/riu_slice/views
+RIU_SLICE_EARLY_VIEWS = $(RIU_ROOT)/build/riu_top/early
+RIU_SLICE_VIEWS ?= $(if $(wildcard $(RIU_SLICE_OWN_VIEWS)/riu_slice.lef $(RIU_SLICE_OWN_VIEWS)/riu_slice_SS.lib),$(RIU_SLICE_OWN_VIEWS),$(RIU_SLICE_EARLY_VIEWS))
+RIU_SLICE_LEF = $(RIU_SLICE_VIEWS)/riu_slice.lef
+RIU_SLICE_SLOW_LIB = $(RIU_SLICE_VIEWS)/riu_slice_SS.lib
+RIU_SLICE_FAST_LIB = $(RIU_SLICE_VIEWS)/riu_slice_FF.lib
+
+# libraries and corners
+# The SRAM's view is read too, though no SRAM stands at this level, because the clock
+# constraints of both levels derate it by name.
+export ASAP7_USE_VT = $(RIU_VT)
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(RIU_SLICE_SLOW_LIB) $(RIU_SRAM_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(RIU_SLICE_FAST_LIB) $(RIU_SRAM_LIB)
+export ADDITIONAL_LEFS = $(RIU_SLICE_LEF)
+export ADDITIONAL_LIBS = $(RIU_SLICE_SLOW_LIB)
+
+# floorplan, from scripts/floorplan_top.py
+RIU_FLOORPLAN_DIR ?= $(RIU_ROOT)/build/riu_top/floorplan
+include $(RIU_FLOORPLAN_DIR)/floorplan.mk
+export FOOTPRINT_TCL = $(RIU_FLOORPLAN_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(RIU_FLOORPLAN_DIR)/macros.tcl
+export PDN_TCL = $(RIU_FLOW_DIR)/pdn.tcl
+
+# routing: M1 to M7 for signals, M6 and M7 only over the slices, M8 and M9 for supply
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PLACE_DENSITY = 0.55
+export TNS_END_PERCENT = 100
+export SKIP_REPORT_METRICS = 1
+
+# clock tree: the H from scripts/htree.tcl, the spine's branches by the tree builder, then balance and repair
+export SKIP_CTS_REPAIR_TIMING = 1
+# The slices' insertion in ps, used where their slow view states no clock tree path (the plan's figure)
+export RIU_SLICE_CLOCK_INSERTION = 220
+
+# hooks
+export POST_SYNTH_TCL = $(RIU_FLOW_DIR)/post_synth.tcl
+export POST_MACRO_PLACE_TCL = $(RIU_FLOW_DIR)/post_macro_place.tcl
+export POST_PDN_TCL = $(RIU_FLOW_DIR)/post_pdn.tcl
+export POST_GLOBAL_PLACE_TCL = $(RIU_FLOW_DIR)/post_global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(RIU_FLOW_DIR)/post_detail_place.tcl
+export PRE_CTS_TCL = $(RIU_ROOT)/scripts/htree.tcl
+export POST_CTS_TCL = $(RIU_FLOW_DIR)/post_cts.tcl
+
+# values the hooks read
+export RIU_SCRIPTS = $(RIU_ROOT)/scripts
+export RIU_COMMON = $(RIU_ROOT)/flow/common
+export RIU_FLOW_DIR
+export RIU_SDC
+export RIU_SLICE_SLOW_LIB
+export RIU_FLOORPLAN_DIR
+export RIU_TOP_REPORTS ?= $(RIU_ROOT)/build/riu_top/reports
+export RIU_TOP_PLACED_DEF ?= $(RIU_ROOT)/build/riu_top/placed/riu_top.def
+export RIU_TOP_CTS_DEF ?= $(RIU_ROOT)/build/riu_top/cts/riu_top.def

@@ -1,0 +1,127 @@
+# Spine branches balanced against the slices, then repair with the port budgets on the built tree
+
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Clock pins of the registers fed from a net, through the tree builder's buffers and inverters
+proc registers_below {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV|CLKBUF)} $master]} {
+      set pins [concat $pins [registers_below [[$inst findITerm Y] getNet]]]
+    } elseif {![string match ICG* $master] && [[$inst getMaster] isSequential]} {
+      lappend pins [get_pins -of_objects [get_cells [$inst getName]] -filter "is_clock"]
+    }
+  }
+  return $pins
+}
+
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+# The slices' registers lie behind their clock pins by the insertion that their slow view states as a clock
+# tree path. Until the view gives one, the plan's figure stands in.
+set insertion $::env(RIU_SLICE_CLOCK_INSERTION)
+set view [open $::env(RIU_SLICE_SLOW_LIB)]
+set text [read $view]
+close $view
+set found [string first max_clock_tree_path $text]
+if {$found >= 0 && [regexp {values\s*\(\s*"([0-9.eE+-]+)} [string range $text $found end] -> value]} {
+  set scale [expr {[regexp {time_unit\s*:\s*"1ns"} $text] ? 1000.0 : 1.0}]
+  set insertion [expr {$value * $scale}]
+  puts "htree balance: slice insertion $insertion ps from its timing view"
+} else {
+  puts "htree balance: the slice's timing view states no insertion, $insertion ps assumed"
+}
+
+set tap_arrival 0.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "riu_slice"} {
+    set tap_arrival [expr {max($tap_arrival, [get_property [get_pins [$inst getName]/core_clk] arrival_max_rise])}]
+  }
+}
+set target [expr {$tap_arrival + $insertion}]
+
+# Each group of spine registers is delayed at its root until its mean arrival is within half a pad of the target.
+set groups [list htree_spine/A [registers_below [[[$block findInst htree_spine] findITerm Y] getNet]]]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend groups [$inst getName]/CLK [registers_below [[$inst findITerm GCLK] getNet]]
+  }
+}
+set pad_cell BUFx2_ASAP7_75t_R
+set pads 0
+foreach {root pins} $groups {
+  set before [mean_arrival $pins]
+  set arrival $before
+  set step 0.0
+  while {$target - $arrival > max($step, 10.0) / 2} {
+    set root_pin [get_pins $root]
+    set location [[[sta::sta_to_db_pin $root_pin] getInst] getLocation]
+    insert_buffer -buffer_cell $pad_cell -load_pins $root_pin -buffer_name htree_pad$pads -net_name htree_pad$pads \
+      -location [list [expr {[lindex $location 0] / double([$block getDbUnitsPerMicron])}] \
+                      [expr {[lindex $location 1] / double([$block getDbUnitsPerMicron])}]]
+    incr pads
+    estimate_parasitics -placement
+    set later [mean_arrival $pins]
+    set step [expr {$later - $arrival}]
+    set arrival $later
+    if {$step <= 0.0} {
+      error "htree balance: a pad at $root did not delay its registers"
+    }
+  }
+  puts [format "htree balance: %-60s %4d registers, %6.1f -> %6.1f ps" $root [llength $pins] $before $arrival]
+}
+puts [format "htree balance: taps at %.1f ps, target %.1f ps, %d pads" $tap_arrival $target $pads]
+
+detailed_placement
+
+# Port budgets count from the built tree, so the SDC is read again before repair.
+set ::clock_tree_built 1
+read_sdc $::env(RIU_SDC)
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+estimate_parasitics -placement
+
+# taps, spine registers and slack on the built tree
+set report [open $::env(RIU_TOP_REPORTS)/cts_clock.txt w]
+set late {}
+set early {}
+foreach name {u_slice0 u_slice1 u_slice2 u_slice3} {
+  set pin [get_pins $name/core_clk]
+  lappend late [get_property $pin arrival_max_rise]
+  lappend early [get_property $pin arrival_min_rise]
+  puts $report [format "%-9s core_clk late %6.1f ps  early %6.1f ps" $name [lindex $late end] [lindex $early end]]
+}
+puts $report [format "tap-to-tap skew: late %.1f ps, early %.1f ps" \
+  [expr {[tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$late]}] \
+  [expr {[tcl::mathfunc::max {*}$early] - [tcl::mathfunc::min {*}$early]}]]
+puts $report [format "slice insertion %.1f ps, spine target %.1f ps, %d pads" $insertion $target $pads]
+set arrivals {}
+foreach {root pins} $groups {
+  foreach pin $pins {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+}
+puts $report [format "spine registers: %d, late arrival %.1f to %.1f ps" [llength $arrivals] \
+  [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+close $report
+report_worst_slack -max -digits 1 >> $::env(RIU_TOP_REPORTS)/cts_clock.txt
+report_tns -max -digits 1 >> $::env(RIU_TOP_REPORTS)/cts_clock.txt
+report_worst_slack -min -digits 1 >> $::env(RIU_TOP_REPORTS)/cts_clock.txt
+report_clock_skew -digits 1 >> $::env(RIU_TOP_REPORTS)/cts_clock.txt
+
+file mkdir [file dirname $::env(RIU_TOP_CTS_DEF)]
+write_def $::env(RIU_TOP_CTS_DEF)

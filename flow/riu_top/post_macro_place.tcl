@@ -1,0 +1,2 @@
+source $::env(RIU_COMMON)/guards.tcl
+riu_check_macros

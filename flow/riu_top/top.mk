@@ -1,0 +1,84 @@
+# riu_top layout: floorplan, placement and clock tree, included by the root Makefile
+
+.PHONY: slice-views-top floorplan-top place-top cts-top picture-top
+
+TOP_BUILD := $(abspath $(BUILD))/riu_top
+TOP_RESULTS := $(TOP_BUILD)/results
+TOP_FLOORPLAN := $(TOP_BUILD)/floorplan
+TOP_PLACE := $(TOP_BUILD)/placed
+TOP_REPORTS := $(TOP_BUILD)/reports
+TOP_FLOW_SDC ?= constraints/riu_top.flow.sdc
+TOP_PLACE_NETLIST ?= $(TOP_NETLIST)
+
+# Slice views: the slice flow's own once they exist, else an early estimate made here
+TOP_EARLY := $(TOP_BUILD)/early
+TOP_SLICE_FLOORPLAN_JSON := $(SLICE_FLOORPLAN)/floorplan.json
+TOP_SLICE_VIEWS := $(if $(wildcard $(SLICE_VIEWS)/riu_slice.lef $(SLICE_VIEWS)/riu_slice_SS.lib),$(SLICE_VIEWS),$(TOP_EARLY))
+
+$(TOP_EARLY)/riu_slice.lef: flow/riu_top/slice_estimate.py doc/interface.rst $(wildcard $(TOP_SLICE_FLOORPLAN_JSON))
+	$(PYTHON) flow/riu_top/slice_estimate.py --interface doc/interface.rst \
+	  $(if $(wildcard $(TOP_SLICE_FLOORPLAN_JSON)),--floorplan $(TOP_SLICE_FLOORPLAN_JSON)) --out $(TOP_EARLY)
+
+$(TOP_EARLY)/riu_slice_SS.lib $(TOP_EARLY)/riu_slice_FF.lib: $(TOP_EARLY)/riu_slice.lef
+
+slice-views-top: $(TOP_SLICE_VIEWS)/riu_slice.lef
+
+TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/riu_top/config.mk \
+  WORK_HOME=$(TOP_BUILD) RESULTS_DIR=$(TOP_RESULTS) LOG_DIR=$(TOP_BUILD)/logs \
+  REPORTS_DIR=$(TOP_BUILD)/flow_reports OBJECTS_DIR=$(TOP_BUILD)/objects \
+  RIU_SDC=$(abspath $(TOP_FLOW_SDC)) RIU_FLOORPLAN_DIR=$(TOP_FLOORPLAN) RIU_SLICE_VIEWS=$(TOP_SLICE_VIEWS) \
+  RIU_TOP_REPORTS=$(TOP_REPORTS) RIU_TOP_PLACED_DEF=$(TOP_PLACE)/riu_top.def RIU_TOP_CTS_DEF=$(TOP_CTS)/riu_top.def \
+  NUM_CORES=$(RIU_THREADS) DONT_USE_CELLS='$(strip $(RIU_FLOW_DONT_USE))' $(FLOW_TOOL_VARS)
+TOP_CELL_LEFS := $(foreach vt,$(RIU_VT),$(RIU_PLATFORM_DIR)/lef/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_1x_220121a.lef)
+
+TOP_FLOORPLAN_INPUTS := $(TOP_PLACE_NETLIST) $(TOP_FLOW_SDC) $(TOP_SLICE_VIEWS)/riu_slice.lef \
+  $(TOP_SLICE_VIEWS)/riu_slice_SS.lib $(TOP_SLICE_VIEWS)/riu_slice_FF.lib scripts/floorplan_top.py \
+  flow/riu_top/config.mk flow/riu_top/pdn.tcl flow/riu_top/post_synth.tcl flow/riu_top/post_macro_place.tcl \
+  flow/riu_top/post_pdn.tcl flow/common/asap7.mk flow/common/guards.tcl tools/tools.mk
+TOP_PLACE_INPUTS := $(TOP_BUILD)/floorplan.sha256 flow/riu_top/top_guards.tcl flow/riu_top/post_global_place.tcl \
+  flow/riu_top/post_detail_place.tcl
+
+$(TOP_BUILD)/floorplan.sha256: $(TOP_PLACE_NETLIST) $(TOP_SLICE_VIEWS)/riu_slice.lef FORCE
+	$(call stamp,$(TOP_FLOORPLAN_INPUTS),$(RIU_FLOW_DONT_USE) $(TOP_SLICE_VIEWS))
+
+# The SDC is sourced from where it stands, because it finds the files it reads beside itself.
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_BUILD)/floorplan.sha256
+	rm -rf $(TOP_RESULTS) $(TOP_BUILD)/logs $(TOP_BUILD)/flow_reports $(TOP_BUILD)/objects $(TOP_FLOORPLAN)
+	$(PYTHON) scripts/floorplan_top.py --netlist $(TOP_PLACE_NETLIST) --top riu_top \
+	  --slice-lef $(TOP_SLICE_VIEWS)/riu_slice.lef --cell-lef $(TOP_CELL_LEFS) --out $(TOP_FLOORPLAN)
+	mkdir -p $(TOP_RESULTS)
+	cp $(TOP_PLACE_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
+	echo 'source $(abspath $(TOP_FLOW_SDC))' > $(TOP_RESULTS)/1_2_yosys.sdc
+	$(TOP_FLOW) do-1_synth do-floorplan
+
+$(TOP_BUILD)/place.sha256: $(TOP_BUILD)/floorplan.sha256 FORCE
+	$(call stamp,$(TOP_PLACE_INPUTS),)
+
+$(TOP_PLACE)/riu_top.def: $(TOP_BUILD)/place.sha256 $(TOP_RESULTS)/2_floorplan.odb
+	rm -rf $(TOP_PLACE) $(TOP_RESULTS)/3_* $(TOP_REPORTS)/place_*
+	$(TOP_FLOW) do-place
+	cp $(TOP_RESULTS)/3_place.odb $(TOP_PLACE)/riu_top.odb
+	cat $(TOP_REPORTS)/place_timing.txt
+
+# Clock tree: the scripted H, the spine's branches, balance and repair
+TOP_CTS := $(TOP_BUILD)/cts
+
+$(TOP_BUILD)/cts.sha256: $(TOP_BUILD)/place.sha256 FORCE
+	$(call stamp,$(TOP_BUILD)/place.sha256 scripts/htree.tcl flow/riu_top/post_cts.tcl,)
+
+$(TOP_CTS)/riu_top.def: $(TOP_BUILD)/cts.sha256 $(TOP_PLACE)/riu_top.def
+	rm -rf $(TOP_CTS) $(TOP_RESULTS)/4_* $(TOP_REPORTS)/cts_*
+	$(TOP_FLOW) do-cts
+	cat $(TOP_REPORTS)/cts_clock.txt
+
+floorplan-top: $(TOP_RESULTS)/2_floorplan.odb
+place-top: $(TOP_PLACE)/riu_top.def
+cts-top: $(TOP_CTS)/riu_top.def
+
+# Picture of the placed top for runs/
+TOP_PICTURE ?= runs/top_placed.png
+picture-top: $(TOP_PLACE)/riu_top.def
+	RIU_PICTURE_LEFS='$(RIU_PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(TOP_CELL_LEFS) $(TOP_SLICE_VIEWS)/riu_slice.lef' \
+	RIU_PICTURE_DEF=$< RIU_PICTURE_PNG=$(abspath $(TOP_PICTURE)) RIU_PICTURE_SUPPLY=0 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -threads $(RIU_THREADS) -exit flow/riu_top/picture.tcl
