@@ -28,7 +28,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=filter", "+test=directory", "+test=overflow", "+test=fences", "+test=credits", "+test=reset", "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3"]
+    "plusargs": ["+test=workload", "+test=filter", "+test=directory", "+test=overflow", "+test=fences", "+test=credits", "+test=reset", "+test=packer", "+test=counters", "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3"]
   },
   "spec": "doc/specification.rst",
   "model": "model/riu_model.py",

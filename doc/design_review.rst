@@ -28,7 +28,8 @@ this table was written.
      - serious
      - Directory loads and reads are items of the slice's stream, granted a
        slot by the ingress arbiter. The slice input never stalls.
-     - bench ``directory``
+     - ``+test=directory``, ``CHECK directory loads between saturating
+       writes to one slice``
    * - DR-2
      - Epoch numbers come back every fourth fence. A filter entry inserted
        just after a fence marker's clear survives into epoch e+4, and a write
@@ -37,7 +38,8 @@ this table was written.
      - serious
      - Filter entries carry a generation. A fence marker advances it at E2
        and clears all entries at E4.
-     - bench ``filter``, slice pipeline model
+     - ``+test=filter``, ``CHECK same page in epochs e and e+4``, and the
+       slice pipeline model
    * - DR-3
      - Page P is logged with sharers {1}. A directory load makes them {1, 5}.
        A second write to P in the same epoch matches the filter and is
@@ -45,7 +47,8 @@ this table was written.
      - serious
      - A directory write advances the generation and clears the filter at
        E4, as a fence marker does.
-     - bench ``filter``
+     - ``+test=filter``, ``CHECK a directory load that adds a sharer clears
+       the filter``
    * - DR-4
      - The last flit of an epoch reaches the spine's FIFO and sets drain-done
        while ``flit_`` has no credits. With the count still zero, the fence
@@ -54,14 +57,16 @@ this table was written.
      - Drain-done is set when the last flit leaves the ``flit_`` output
        register, in the cycle of its count update, or when a done marker is
        taken from the FIFO.
-     - bench ``backpressure``, message model
+     - ``+test=fences``, ``CHECK last flit queued without credits holds the
+       fence``, and the message model
    * - DR-5
      - 256 pages are logged with mask 0x0002, then a 257th with 0x0004. The
        invalidate-all carries only 0x0004, so GPU 1 keeps 256 stale pages.
      - serious
      - The epoch's sharer union takes every write's mask from the first
        write on, and the invalidate-all carries the union.
-     - bench ``overflow``
+     - ``+test=overflow``, ``CHECK 256 pages then a 257th with another
+       mask``
    * - DR-6
      - A write that waits behind the other stream or a fence marker for its
        slice's slot takes 8 cycles to reach the write-set.
@@ -69,8 +74,8 @@ this table was written.
      - No design change. The 7-cycle bound is specified for writes that do
        not wait for the slot. The contended worst case is reported, not
        bounded.
-     - bench ``workload`` (figure ``bench_log_latency``, contended worst case
-       printed)
+     - ``+test=workload``, ``CHECK log latency at the LOGGED counter``
+       (figure ``bench_log_latency``, contended worst case printed)
    * - DR-7
      - The unit is reset with acknowledgments outstanding. They arrive after
        the sweep and name an epoch that is now empty, so the 15-bit count
@@ -80,7 +85,9 @@ this table was written.
        (doc/integration.rst). An acknowledgment that would underflow a count,
        or names an epoch that is not closed, is dropped and sets a sticky bit
        in ``ERROR``.
-     - bench ``reset``
+     - ``+test=reset``, ``CHECK reset in mid-traffic``, ``CHECK stray
+       acknowledgments after reset set the error`` and ``CHECK fences are
+       correct after reset``
    * - DR-8
      - The E1 path to the far slices (skid register, 19-input XOR fold,
        grant, steering and about 230 um of wire) comes to 864 ps with derates
@@ -104,27 +111,30 @@ this table was written.
      - minor
      - The acknowledgment carries a count, subtracted in the same one-cycle
        update.
-     - bench ``workload`` (multi-sharer masks)
+     - ``+test=workload``, ``CHECK flit rate with four slices draining``
+       (multi-sharer masks, one flit a cycle)
    * - DR-11
      - The completion was to carry the 64-bit fence payload and an overflow
        flag in 64 bits.
      - minor
      - Bits 62 to 0 return ``fence_data[62:0]``, bit 63 is the overflow flag
        and ``fence_data[63]`` is reserved.
-     - bench ``overflow`` (completion of the overflowed epoch)
+     - ``+test=overflow``, ``CHECK 256 pages then a 257th with another
+       mask`` (completion of the overflowed epoch) and ``CHECK reserved fence
+       bit does not set the overflow bit``
    * - DR-12
      - Four credits against a five-cycle slice-to-spine credit loop. A slice
        draining alone sends 0.8 flit a cycle.
      - minor
      - FIFO depth and credits cover the loop plus one, six.
-     - bench ``drain_alone``
+     - ``+test=workload``, ``CHECK one slice draining alone``
    * - DR-13
      - Retirement is in order, so a fence whose last acknowledgment came early
        waits for the fence ahead and completes after more than 5 cycles.
      - minor
      - The bound counts from the later of the fence's last acknowledgment and
        the completion of the fence ahead.
-     - bench ``epochs`` (one acknowledgment freeing three fences)
+     - ``+test=fences``, ``CHECK one acknowledgment frees three fences``
    * - DR-14
      - Power and IR drop were planned at TT, while the targets stand at SS
        (0.63 V, 100 C), where the same drop is a larger share of the supply.
@@ -169,8 +179,12 @@ this table was written.
        guaranteed buffer depth, and a credit pulse returns only for a
        consumed flit (doc/interface.rst). A pulse above 8 is dropped and sets
        ``ERROR`` bit 2.
-     - bench ``credits`` (link model with 8 buffers that fails on overrun,
-       extra pulse sets the error bit)
+     - ``+test=credits``, ``CHECK extra credit pulse sets the error bit``
+       and ``CHECK credits withheld while writes and fences go on`` (the
+       unit stops after 8 flits), ``+test=reset``, ``CHECK the flit credits
+       are eight again after reset``. In every run the link model has 8
+       buffers, returns a credit only for a consumed flit and fails a flit
+       that finds them full.
    * - R2-3
      - The plan gave the slice four credits, while the merge FIFO needs at
        least six for the five-cycle loop. A slice draining alone then sends
@@ -179,7 +193,8 @@ this table was written.
      - minor
      - One parameter, ``SLICE_CREDITS`` = 6, sets both the slice's credits
        and the FIFO depth.
-     - bench ``drain_alone`` (one slice draining alone, one flit a cycle)
+     - ``+test=workload``, ``CHECK one slice draining alone`` (one flit a
+       cycle)
 
 The readers also checked and found sound the 6-cycle uncontended write path
 with the SRAM's registered read, the open write-set and the drain never

@@ -2,6 +2,7 @@
 """Transaction-level model of riu_top, and the generator of the testbench cases."""
 
 import argparse
+import functools
 import os
 import random
 import sys
@@ -15,6 +16,7 @@ EPOCHS = 4
 WRITESET_ENTRIES = 256
 PAGES_PER_FLIT = 6
 OPEN_FLITS = 4
+FILTER_DEPTH = 48
 FLIT_CREDITS = 8
 MINIMUM_RESET = 16
 
@@ -73,6 +75,7 @@ OP_EXPECT_PAGE = 0x20
 OP_EXPECT_FLIT = 0x21
 OP_EXPECT_SLOT = 0x22
 OP_EXPECT_CMPL = 0x23
+OP_LOOP = 0x24
 OP_LABEL = 0x30
 OP_END = 0x3F
 
@@ -96,6 +99,7 @@ ACK_MERGED = 1
 ACK_HELD = 2
 
 
+@functools.lru_cache(maxsize=None)
 def slice_of(page):
     fold = 0
     for bit in range(0, PAGE_BITS, 2):
@@ -143,35 +147,22 @@ def pack_epoch(entries, epoch, slice_index, overflowed, union):
             flits.append((len(flits), encode_flit(0, epoch, slice_index, oldest[0], oldest[1])))
         open_flits.append([mask, [page]])
 
-    # the order among the flits left open at the end of the epoch is not specified
-    final_rank = len(flits)
+    # flits still open at the end of the epoch leave oldest first
     for mask, pages in open_flits:
-        flits.append((final_rank, encode_flit(0, epoch, slice_index, mask, pages)))
+        flits.append((len(flits), encode_flit(0, epoch, slice_index, mask, pages)))
     return flits
 
 
 class Variant:
-    """One reading of what the interface leaves free; every variant must give the same results."""
+    """One reading of what the interface leaves free: the order of items offered to one slice
+    in one cycle, and where a directory access lands among writes taken while it is pending.
+    Every variant must give the same results."""
 
-    def __init__(self, filter_depth=32, miss_inserts=False, miss_first=False,
-                 overflow_inserts=True, order_seed=None):
-        self.filter_depth = filter_depth
-        self.miss_inserts = miss_inserts
-        self.miss_first = miss_first
-        self.overflow_inserts = overflow_inserts
+    def __init__(self, order_seed=None):
         self.order_seed = order_seed
 
 
-VARIANTS = [
-    Variant(),
-    Variant(filter_depth=16),
-    Variant(filter_depth=48),
-    Variant(filter_depth=16, miss_inserts=True, order_seed=1),
-    Variant(filter_depth=48, miss_inserts=True, miss_first=True, order_seed=2),
-    Variant(filter_depth=32, overflow_inserts=False, order_seed=3),
-    Variant(filter_depth=16, overflow_inserts=False, order_seed=4),
-    Variant(filter_depth=48, order_seed=5),
-]
+VARIANTS = [Variant()] + [Variant(order_seed=seed) for seed in range(1, 6)]
 
 
 class SliceModel:
@@ -197,32 +188,27 @@ class SliceModel:
 
     def insert(self, page):
         self.filter.append(page)
-        if len(self.filter) > self.variant.filter_depth:
+        if len(self.filter) > FILTER_DEPTH:
             self.filter.pop(0)
 
     def bump(self, name):
         self.counters[name] = (self.counters[name] + 1) & 0xFFFFFFFF
 
     def write(self, page, epoch):
-        mask = self.lookup(page)
-        seen = page in self.filter
-        if seen and (mask is not None or not self.variant.miss_first):
+        if page in self.filter:
             self.bump("repeats")
             return
+        self.insert(page)
+        mask = self.lookup(page)
         if mask is None:
             self.bump("misses")
-            if self.variant.miss_inserts and not seen:
-                self.insert(page)
             return
         if len(self.writesets[epoch]) < WRITESET_ENTRIES:
             self.writesets[epoch].append((page, mask))
             self.bump("logged")
-            self.insert(page)
         else:
             self.overflowed[epoch] = True
             self.bump("overflows")
-            if self.variant.overflow_inserts:
-                self.insert(page)
         self.union[epoch] |= mask
 
     def directory_write(self, way, set_index, entry):
@@ -251,6 +237,20 @@ class SliceModel:
 
 def record(op, arg0=0, arg1=0, data=0):
     return (op << 120) | ((arg0 & 0xFFFFFF) << 96) | ((arg1 & 0xFFFFFFFF) << 64) | (data & ((1 << 64) - 1))
+
+
+def shifted(value, fences):
+    """A loop body's record as it reads after the given number of further fences."""
+    op = value >> 120
+    if op in (OP_FENCE, OP_WAIT_CMPL, OP_EXPECT_FLIT, OP_EXPECT_PAGE, OP_EXPECT_CMPL):
+        value += fences << 64
+    if op == OP_FENCE:
+        epoch = ((value >> 96) + fences) & 0x3
+        value = (value & ~(0x3 << 96)) | (epoch << 96)
+    if op == OP_EXPECT_FLIT:
+        epoch = ((value >> 1) + fences) & 0x3
+        value = (value & ~0x6) | (epoch << 1)
+    return value
 
 
 class Evaluation:
@@ -370,6 +370,10 @@ class Evaluation:
         kind = command[0]
         emit = self.records.append
 
+        if kind == "loop":
+            self.loop(command)
+            return
+
         if kind == "write":
             _, stream, page, gap, flags = command
             emit(record(OP_WRITE, stream | flags | (gap << 8), 0, page))
@@ -436,6 +440,27 @@ class Evaluation:
             emit(command[1])
         else:
             raise ValueError("unknown command %r" % (command,))
+
+    # The bench replays the body's records, so every replay must give them again, fences renumbered.
+    def loop(self, command):
+        _, body, times, fences = command
+        if self.pending:
+            raise ValueError("a loop must start after a barrier")
+        first = len(self.records)
+        for step in body:
+            self.step(step)
+        template = self.records[first:]
+        kept = self.records
+        for turn in range(1, times + 1):
+            self.records = []
+            for step in body:
+                if step[0] in ("fence", "wait_cmpl"):
+                    step = (step[0], step[1] + turn * fences) + step[2:]
+                self.step(step)
+            if self.records != [shifted(value, turn * fences) for value in template]:
+                raise SystemExit("loop turn %d differs from the first" % turn)
+        self.records = kept
+        self.records.append(record(OP_LOOP, times, len(template)))
 
     def non_barrier(self, command):
         kind = command[0]
@@ -504,6 +529,18 @@ class Script:
         if len(writes) != count or any(command[0] != "write" or command[4] for command in writes):
             raise ValueError("a repeat follows plain writes only")
         self.add("repeat", writes, times)
+
+    def loop(self, start, times):
+        """Runs the commands from position start on, times more, with their fences numbered on."""
+        body = tuple(self.commands[start:])
+        if not body or body[-1][0] != "fence":
+            raise ValueError("a loop body ends with its fence")
+        if any(command[0] not in ("write", "repeat", "fence", "wait_cmpl") for command in body):
+            raise ValueError("a loop body holds writes, repeats and fences only")
+        fences = sum(command[0] == "fence" for command in body)
+        del self.commands[start:]
+        self.add("loop", body, times, fences)
+        self.seq += times * fences
 
     def fence(self, payload=None, flags=0, hold=0):
         if payload is None:
@@ -772,6 +809,31 @@ def case_filter():
     script.wait_cmpl(seq)
     script.read_counters((1,))
     script.add("dir_read", 1, way, set_index)
+
+    # Misses enter the filter too, so each slice takes 96 pages that miss. Once
+    # 48 are held, each new page is followed, after a few idle cycles, by the
+    # oldest page still held, which must be dropped as a repeat. 48 such turns
+    # bring every place of the filter round once.
+    script.label("the oldest of 48 pages is held through idle cycles")
+    fresh = []
+    for index in range(SLICES):
+        pages = []
+        while len(pages) < 2 * FILTER_DEPTH:
+            page = script.miss_page(index)
+            if page not in pages:
+                pages.append(page)
+        fresh.append(pages)
+    for turn in range(FILTER_DEPTH):
+        for index in range(SLICES):
+            script.write(index // 2, fresh[index][turn])
+    for turn in range(FILTER_DEPTH):
+        for index in range(SLICES):
+            script.write(index // 2, fresh[index][FILTER_DEPTH + turn], gap=2)
+            script.write(index // 2, fresh[index][turn + 1], gap=4)
+    script.settle()
+    script.read_counters()
+    seq = script.fence()
+    script.wait_cmpl(seq)
     script.finish()
     return script
 
@@ -1171,6 +1233,88 @@ def case_random(seed):
     return script
 
 
+def case_packer():
+    script = Script("packer", 91)
+    script.start()
+    script.link(consume=100, ack_mode=ACK_MERGED)
+    masks = SHARER_MASKS
+    pools = []
+    for index in range(SLICES):
+        pages = script.load(index, masks, 12 * len(masks))
+        pools.append({mask: pages[position::len(masks)] for position, mask in enumerate(masks)})
+    used = [{mask: 0 for mask in masks} for _ in range(SLICES)]
+
+    def page_with(index, mask):
+        pool = pools[index][mask]
+        page = pool[used[index][mask] % len(pool)]
+        used[index][mask] += 1
+        return page
+
+    # Slices 0 and 1 take stream 0 and slices 2 and 3 stream 1, so every flit is exact.
+    def epoch_of(sequences):
+        for index in range(SLICES):
+            for mask in masks:
+                used[index][mask] = 0
+        longest = max(len(sequence) for sequence in sequences)
+        for turn in range(longest):
+            for index in range(SLICES):
+                if turn < len(sequences[index]):
+                    script.write(index // 2, page_with(index, sequences[index][turn]))
+        return script.fence()
+
+    # A, B, C and D open. A, B and D fill and are sent, and E and F open after
+    # them, so C, E and F are left open and must leave in that order.
+    script.label("open flits leave oldest first")
+    pattern = [masks[ord(letter) - ord("A")] for letter in "ABCDAAAAAEBBBBBFDDDDD"]
+    seq = epoch_of([pattern] * SLICES)
+    script.wait_cmpl(seq)
+
+    # evictions while all four are open
+    pattern = [masks[ord(letter) - ord("A")] for letter in "ABCDEAFBBBBBGCCCCCC"]
+    seq = epoch_of([pattern] * SLICES)
+    script.wait_cmpl(seq)
+
+    script.label("eviction and flush order with random masks")
+    rng = script.rng
+    for epoch in range(24):
+        sequences = []
+        for index in range(SLICES):
+            weights = [rng.choice([1, 2, 8]) for _ in masks]
+            sequences.append(rng.choices(masks, weights, k=rng.randrange(12, 60)))
+        epoch_of(sequences)
+    script.wait_cmpl(script.seq - 1)
+    script.settle()
+    script.read_counters()
+    script.finish()
+    return script
+
+
+def case_counters():
+    script = Script("counters", 81)
+    script.start()
+    script.link(consume=100, ack_mode=ACK_MERGED)
+    logged = script.load(1, [0x0006], 64)
+    misses = []
+    while len(misses) < 64:
+        page = script.miss_page(0)
+        if page not in misses:
+            misses.append(page)
+
+    # 257 epochs of 256 writes each take LOGGED[1] and MISSES[0] past 16 bits
+    script.label("slice counters past 65,535")
+    body = len(script.commands)
+    for turn in range(64):
+        script.write(0, logged[turn])
+        script.write(1, misses[turn])
+    script.repeat(128, 3)
+    script.fence()
+    script.loop(body, 256)
+    script.settle()
+    script.read_counters((0, 1))
+    script.finish()
+    return script
+
+
 CASES = {
     "workload": case_workload,
     "filter": case_filter,
@@ -1182,6 +1326,8 @@ CASES = {
     "random_1": lambda: case_random(1),
     "random_2": lambda: case_random(2),
     "random_3": lambda: case_random(3),
+    "packer": case_packer,
+    "counters": case_counters,
 }
 
 
@@ -1196,8 +1342,8 @@ def build(script):
                     break
             else:
                 position = min(len(reference), len(other))
-            raise SystemExit("case %s depends on what the interface leaves free (record %d, depth %d)"
-                             % (script.name, position, variant.filter_depth))
+            raise SystemExit("case %s depends on what the interface leaves free (record %d, order seed %d)"
+                             % (script.name, position, variant.order_seed))
     return reference
 
 

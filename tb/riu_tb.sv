@@ -61,6 +61,7 @@ module riu_tb;
   localparam logic [7:0] OP_EXPECT_FLIT = 8'h21;
   localparam logic [7:0] OP_EXPECT_SLOT = 8'h22;
   localparam logic [7:0] OP_EXPECT_CMPL = 8'h23;
+  localparam logic [7:0] OP_LOOP = 8'h24;
   localparam logic [7:0] OP_LABEL = 8'h30;
   localparam logic [7:0] OP_END = 8'h3F;
   localparam logic [63:0] CASE_MAGIC = 64'h5249554341534531;
@@ -195,6 +196,8 @@ module riu_tb;
   exact_flit_t expected_flits [int][$];
   int last_rank [int];
   logic [63:0] expected_cmpl [int];
+  page_mask_t template_pages [int][$];
+  exact_flit_t template_flits [int][$];
 
   // fences and epochs
   int epoch_seq [4] = '{-1, -1, -1, -1};
@@ -411,8 +414,45 @@ module riu_tb;
         default: ;
       endcase
     end
+    template_pages = expected_pages;
+    template_flits = expected_flits;
     $display("riu_tb: test %s seed %0d, %0d records from %s", test_name, seed, record_count, case_path);
   endtask
+
+  // A loop body's fence in a later turn gets a new number and epoch, and the
+  // results of the first turn with that epoch.
+  function automatic logic [127:0] replayed(logic [127:0] entry, int shift);
+    logic [127:0] result;
+    int first;
+    int seq;
+    exact_flit_t flits [$];
+    result = entry;
+    if (entry[127:120] == OP_FENCE || entry[127:120] == OP_WAIT_CMPL)
+      result[95:64] = entry[95:64] + 32'(shift);
+    if (entry[127:120] != OP_FENCE)
+      return result;
+
+    result[97:96] = entry[97:96] + 2'(shift);
+    first = int'(entry[95:64]);
+    seq = int'(result[95:64]);
+    for (int slice_index = 0; slice_index < 4; slice_index++) begin
+      int from;
+      int to;
+      from = first * 4 + slice_index;
+      to = seq * 4 + slice_index;
+      if (template_flits.exists(from)) begin
+        flits = template_flits[from];
+        foreach (flits[index])
+          flits[index].flit[2:1] = result[97:96];
+        expected_flits[to] = flits;
+      end
+      if (template_pages.exists(from))
+        expected_pages[to] = template_pages[from];
+    end
+    if (expected_cmpl.exists(first))
+      expected_cmpl[seq] = expected_cmpl[first];
+    return result;
+  endfunction
 
   // reset of the bench's own view, in step with the unit's reset
   function automatic void forget_traffic();
@@ -957,13 +997,20 @@ module riu_tb;
     repeat (count) @(posedge core_clk);
   endtask
 
+  // The time-out counts cycles in which no write was taken, so a long burst of writes can drain.
   task automatic wait_until_idle(string what, bit include_fence = 1'b1);
     int waited;
+    int taken;
     waited = 0;
+    taken = write_accepted[0] + write_accepted[1];
     while (write_queue[0].size() > 0 || write_queue[1].size() > 0 || write_offering[0] || write_offering[1]
            || (include_fence && fence_pending) || reg_queue.size() > 0 || reg_active) begin
       @(posedge core_clk);
       waited++;
+      if (write_accepted[0] + write_accepted[1] != taken) begin
+        taken = write_accepted[0] + write_accepted[1];
+        waited = 0;
+      end
       if (waited > WAIT_LIMIT)
         fail_now($sformatf("time-out waiting for the ports to drain before %s", what));
     end
@@ -1295,14 +1342,24 @@ module riu_tb;
     logic [31:0] value;
     int position;
     string label;
+    bit loop_active;
+    int loop_left;
+    int loop_fences;
+    int loop_shift;
 
     drive_idle();
     load_case();
     position = 1;
     label = "";
+    loop_active = 1'b0;
+    loop_left = 0;
+    loop_fences = 0;
+    loop_shift = 0;
     while (position < record_count) begin
       entry = case_records[position];
       position++;
+      if (loop_shift > 0)
+        entry = replayed(entry, loop_shift);
       case (entry[127:120])
         OP_WRITE: push_write(entry);
         OP_REPEAT: begin
@@ -1436,6 +1493,25 @@ module riu_tb;
           if (coincidences == 0)
             report_error("no flit met an acknowledgment of its epoch in one cycle");
           coincidences = 0;
+        end
+        OP_LOOP: begin
+          if (!loop_active) begin
+            loop_active = 1'b1;
+            loop_left = int'(entry[119:96]);
+            loop_fences = 0;
+            loop_shift = 0;
+            for (int index = position - 1 - int'(entry[95:64]); index < position - 1; index++)
+              if (case_records[index][127:120] == OP_FENCE)
+                loop_fences++;
+          end
+          if (loop_left > 0) begin
+            loop_left--;
+            loop_shift += loop_fences;
+            position -= 1 + int'(entry[95:64]);
+          end else begin
+            loop_active = 1'b0;
+            loop_shift = 0;
+          end
         end
         OP_LABEL: begin
           logic [63:0] text;
