@@ -1,4 +1,4 @@
-# sheepshead-riu: synthesis, slice layout through placement, checks
+# sheepshead-riu: synthesis, slice layout to GDS and views, checks
 
 SHELL := bash
 .SHELLFLAGS := -eu -o pipefail -c
@@ -15,6 +15,7 @@ include flow/common/asap7.mk
 include flow/riu_slice/floorplan.mk
 
 .PHONY: all synth synth-slice synth-top floorplan-slice place-slice picture-slice equivalence-slice floorplan-check floorplan-check-selftest FORCE
+.PHONY: cts-slice grt-slice route-slice views-slice picture-route-slice
 all: synth
 
 # RTL file lists come from designs/*.json
@@ -123,6 +124,101 @@ PICTURE_LEFS = $(RIU_PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(SLICE_LEFS)
 $(SLICE_PLACE)/riu_slice.png: $(SLICE_PLACE)/riu_slice.def scripts/layout_image.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ LEFS='$(PICTURE_LEFS)' openroad -exit -no_splash scripts/layout_image.tcl > $(SLICE_PLACE)/picture.log 2>&1
 picture-slice: $(SLICE_PLACE)/riu_slice.png
+
+# Slice layout from the clock tree to GDS
+# Each stage starts from the database of the one before and reruns when its
+# own hooks change or an earlier stage reruns. These stages run on 8 threads.
+SLICE_LATE_THREADS := 8
+SLICE_LATE_FLOW = $(SLICE_FLOW) NUM_CORES=$(SLICE_LATE_THREADS)
+SLICE_CTS := $(SLICE_BUILD)/cts
+SLICE_GRT := $(SLICE_BUILD)/grt
+SLICE_ROUTE := $(SLICE_BUILD)/route
+SLICE_FINAL := $(SLICE_BUILD)/final
+SLICE_VIEWS := $(SLICE_BUILD)/views
+SLICE_REPORTS := $(SLICE_BUILD)/reports
+SLICE_LATE_SETTINGS := flow/riu_slice/route.mk flow/riu_slice/reports.tcl
+
+$(SLICE_BUILD)/cts.sha256: $(SLICE_BUILD)/place.sha256 FORCE
+	$(call stamp,$(SLICE_BUILD)/place.sha256 $(SLICE_LATE_SETTINGS) flow/riu_slice/pre_cts.tcl flow/riu_slice/post_cts.tcl,$(SLICE_LATE_THREADS))
+
+$(SLICE_CTS)/riu_slice.def: $(SLICE_BUILD)/cts.sha256 $(SLICE_PLACE)/riu_slice.def
+	rm -rf $(SLICE_CTS) $(SLICE_RESULTS)/4_* $(SLICE_REPORTS)/4_*
+	$(SLICE_LATE_FLOW) do-cts
+	mkdir -p $(SLICE_CTS)
+	cp $(SLICE_RESULTS)/4_cts.def $@
+	cat $(SLICE_REPORTS)/4_timing_summary.rpt $(SLICE_REPORTS)/4_clock.rpt
+
+$(SLICE_BUILD)/grt.sha256: $(SLICE_BUILD)/cts.sha256 FORCE
+	$(call stamp,$(SLICE_BUILD)/cts.sha256 flow/riu_slice/post_global_route.tcl,)
+
+$(SLICE_GRT)/riu_slice.def: $(SLICE_BUILD)/grt.sha256 $(SLICE_CTS)/riu_slice.def
+	rm -rf $(SLICE_GRT) $(SLICE_RESULTS)/5_* $(SLICE_REPORTS)/5_1_*
+	$(SLICE_LATE_FLOW) do-grt
+	mkdir -p $(SLICE_GRT)
+	cp $(SLICE_RESULTS)/5_1_grt.def $@
+	cat $(SLICE_REPORTS)/5_1_timing_summary.rpt
+
+$(SLICE_BUILD)/route.sha256: $(SLICE_BUILD)/grt.sha256 FORCE
+	$(call stamp,$(SLICE_BUILD)/grt.sha256 flow/riu_slice/post_detail_route.tcl flow/riu_slice/post_fillcell.tcl,)
+
+$(SLICE_ROUTE)/riu_slice.def: $(SLICE_BUILD)/route.sha256 $(SLICE_GRT)/riu_slice.def
+	rm -rf $(SLICE_ROUTE) $(SLICE_RESULTS)/5_2_* $(SLICE_RESULTS)/5_3_* $(SLICE_RESULTS)/5_route.* $(SLICE_REPORTS)/5_2_*
+	$(SLICE_LATE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	mkdir -p $(SLICE_ROUTE)
+	cp $(SLICE_RESULTS)/5_3_fillcell.def $@
+
+# The GDS is written again without time stamps, so that a rebuild gives the
+# same file and the top still finds the one that the slice signed off with.
+$(SLICE_BUILD)/final.sha256: $(SLICE_BUILD)/route.sha256 FORCE
+	$(call stamp,$(SLICE_BUILD)/route.sha256 flow/riu_slice/post_final_report.tcl,)
+
+$(SLICE_FINAL)/riu_slice.gds: $(SLICE_BUILD)/final.sha256 $(SLICE_ROUTE)/riu_slice.def
+	rm -rf $(SLICE_FINAL) $(SLICE_RESULTS)/6_* $(SLICE_REPORTS)/6_*
+	$(SLICE_LATE_FLOW) do-finish do-gds
+	mkdir -p $(SLICE_FINAL)
+	cp $(SLICE_RESULTS)/6_final.def $(SLICE_FINAL)/riu_slice.def
+	cp $(SLICE_RESULTS)/6_final.v $(SLICE_FINAL)/riu_slice.v
+	strm2gds --no-timestamps $(SLICE_RESULTS)/6_final.gds $@
+	cat $(SLICE_REPORTS)/6_timing_summary.rpt
+
+$(SLICE_FINAL)/riu_slice.def: $(SLICE_FINAL)/riu_slice.gds
+
+cts-slice: $(SLICE_CTS)/riu_slice.def
+grt-slice: $(SLICE_GRT)/riu_slice.def
+route-slice: $(SLICE_FINAL)/riu_slice.gds
+
+# Slice views for the top: LEF, a Liberty view and SPEF for each corner, netlist
+# The timing views come from an SDC without the input driving cell, since the
+# model would count that cell into every arc. Each corner has a session of its
+# own, because with several loaded every view takes the slow clock-to-output.
+SLICE_VIEW_SDC := $(SLICE_VIEWS)/sdc/$(notdir $(SLICE_SDC))
+SLICE_VIEW_CORNERS := SS TT FF
+
+$(SLICE_VIEW_SDC): $(SLICE_CONSTRAINTS)
+	rm -rf $(@D) && mkdir -p $(@D)
+	cp $(SLICE_SDC) constraints/riu.clock.sdc $(@D)/
+	sed '/^set_driving_cell/d' constraints/riu_slice.ports.sdc > $(@D)/riu_slice.ports.sdc
+	! grep -n set_driving_cell $(@D)/*.sdc
+
+$(SLICE_VIEWS)/riu_slice.lef: $(SLICE_FINAL)/riu_slice.gds $(SLICE_VIEW_SDC) scripts/slice_views.tcl
+	rm -f $(SLICE_VIEWS)/riu_slice*
+	for corner in $(SLICE_VIEW_CORNERS); do \
+	  $(SLICE_LATE_FLOW) run RUN_SCRIPT=$(abspath scripts/slice_views.tcl) RUN_LOG_NAME_STEM=7_views_$$corner \
+	    RIU_VIEW_CORNER=$$corner RIU_VIEW_SDC=$(SLICE_VIEW_SDC) RIU_VIEWS=$(SLICE_VIEWS) > /dev/null; \
+	done
+	cp $(SLICE_FINAL)/riu_slice.v $(SLICE_VIEWS)/riu_slice.v
+	ls -l $(SLICE_VIEWS)
+
+$(foreach corner,$(SLICE_VIEW_CORNERS),$(SLICE_VIEWS)/riu_slice_$(corner).lib): $(SLICE_VIEWS)/riu_slice.lef
+
+views-slice: $(SLICE_VIEWS)/riu_slice.lef
+
+# Picture of the routed slice, scaled down for the run records
+$(SLICE_FINAL)/riu_slice.png: $(SLICE_FINAL)/riu_slice.def scripts/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$(SLICE_FINAL)/riu_slice_full.png LEFS='$(PICTURE_LEFS)' \
+	  openroad -exit -no_splash scripts/layout_image.tcl > $(SLICE_FINAL)/picture.log 2>&1
+	convert $(SLICE_FINAL)/riu_slice_full.png -resize 480x -colors 64 $@
+picture-route-slice: $(SLICE_FINAL)/riu_slice.png
 
 # Equivalence of the placed netlist against the RTL, scan_en held 0
 equivalence-slice: $(SLICE_PLACE)/riu_slice.def

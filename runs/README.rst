@@ -58,6 +58,39 @@ give the paths, the cause and the fix.
      - 2,384 in 94.8 x 137.2
      - `slice_place_fd48.rst`_
    * - 2026-12-22
+     - before 2b5961f
+     - ``riu_slice``, RVT clock tree, SRAM clocks on the nearest leaf
+     - clock tree
+     - +116.2
+     - 0
+     - +15.0
+     - not run
+     - not run
+     - 2,646 in 94.8 x 137.2
+     - `slice_route.rst`_
+   * - 2026-12-22
+     - before 2b5961f
+     - ``riu_slice``, LVT clock tree, SRAM clocks 70 ps early
+     - clock tree
+     - +152.4
+     - 0
+     - +15.0
+     - not run
+     - not run
+     - 2,494 in 94.8 x 137.2
+     - `slice_route.rst`_
+   * - 2026-12-22
+     - 2b5961f
+     - ``riu_slice``, LVT clock tree, SRAM clocks 70 ps early
+     - GDS and sign-off
+     - +166.3 (sign-off)
+     - 0
+     - +8.5 (sign-off)
+     - 0 (global route)
+     - 0 (router and deck)
+     - 2,510 in 94.8 x 137.2
+     - `slice_route.rst`_
+   * - 2026-12-22
      - before 80c8cf4
      - ``riu_top``, trial netlist, no placement region
      - detailed placement
@@ -105,6 +138,7 @@ give the paths, the cause and the fix.
 .. _slice_fd48_scan.rst: slice_fd48_scan.rst
 .. _slice_place_fd40.rst: slice_place_fd40.rst
 .. _slice_place_fd48.rst: slice_place_fd48.rst
+.. _slice_route.rst: slice_route.rst
 .. _top_regions.rst: top_regions.rst
 .. _top_place.rst: top_place.rst
 .. _top_htree.rst: top_htree.rst

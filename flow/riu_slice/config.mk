@@ -53,3 +53,6 @@ export RIU_SCRIPTS = $(RIU_ROOT)/scripts
 export RIU_COMMON = $(RIU_ROOT)/flow/common
 export RIU_SDC
 export RIU_FLOORPLAN_DIR
+
+# clock tree, routing and finishing
+include $(RIU_FLOW_DIR)/route.mk

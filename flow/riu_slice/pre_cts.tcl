@@ -1,0 +1,21 @@
+# Clock wires are routed on M5, which has about a third of the resistance that
+# the platform assumes for clock nets.
+set_wire_rc -clock -layer M5
+
+# The tree builder would put the SRAMs on a macro tree of their own, clocked
+# well apart from the registers that talk to them. Take their clock pins off
+# the net here and hang them on the register tree once it is built.
+set ::riu_sram_clocks {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set clock_pin [$inst findITerm clk]
+  set net [$clock_pin getNet]
+  if {$net == "NULL"} {
+    error "pre_cts: [$inst getName]/clk is on no net"
+  }
+  lappend ::riu_sram_clocks [list [$inst getName] [$net getName]]
+  $clock_pin disconnect
+}
+puts "Clock tree: [llength $::riu_sram_clocks] SRAM clock pins taken off until the tree is built"
