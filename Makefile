@@ -11,6 +11,7 @@ BUILD := build
 .DEFAULT_GOAL := all
 
 include tools/tools.mk
+include tools/sim.mk
 include flow/common/asap7.mk
 include flow/riu_slice/floorplan.mk
 
@@ -247,3 +248,4 @@ FORCE:
 -include model/model.mk
 -include flow/riu_top/top.mk
 include ci.mk
+include tests/checks.mk

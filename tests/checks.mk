@@ -1,0 +1,85 @@
+# Scan shift through every chain of the routed levels, and the four-state reset check
+
+.PHONY: scan-shift-slice scan-shift-top scan-shift-bad-input reset-xcheck reset-xcheck-bad-input
+
+CHECKS_BUILD ?= $(BUILD)/checks
+SCAN_KIT := $(RIU_PLATFORM_DIR)/verilog/stdcell
+SCAN_SLICE_NETLIST ?= $(BUILD)/riu_slice/final/riu_slice.v
+SCAN_TOP_NETLIST ?= $(BUILD)/riu_top/final/riu_top.v
+
+# Trace and shift one level. The simulation itself judges nothing, the check that follows does.
+# $(call scan_shift,TOP,NETLIST,SUBMODULE_NETLISTS,DUT_WRAPPER,FOLDER)
+define scan_shift
+	@rm -rf $(5) && mkdir -p $(5)
+	$(PYTHON) scripts/scan_shift.py trace --top $(1) --netlist $(2) $(addprefix --submodule ,$(3)) \
+	  --kit $(SCAN_KIT) --model tb/models/fakeram_256x64.v --bench $(4) --bench tests/scan/scan_shift_tb.sv --out $(5)
+	@$(call simulate_gates,$(5)/files.f,scan_shift_tb,$(5)/sim.log,+stimulus=$(abspath $(5))/stimulus.txt +response=$(abspath $(5))/response.txt) \
+	  || { tail -n 20 $(5)/sim.log; echo "scan-shift: the simulation of $(1) failed"; exit 1; }
+endef
+
+scan-shift-slice:
+	@test -f $(SCAN_SLICE_NETLIST) || { echo "scan-shift-slice: no routed slice netlist $(SCAN_SLICE_NETLIST)"; exit 1; }
+	$(call scan_shift,riu_slice,$(SCAN_SLICE_NETLIST),,tests/scan/slice_dut.sv,$(CHECKS_BUILD)/scan_slice)
+	$(PYTHON) scripts/scan_shift.py check --out $(CHECKS_BUILD)/scan_slice --response $(CHECKS_BUILD)/scan_slice/response.txt --verbose
+
+scan-shift-top:
+	@test -f $(SCAN_TOP_NETLIST) || { echo "scan-shift-top: no routed top netlist $(SCAN_TOP_NETLIST); run make gds-top first"; exit 1; }
+	@test -f $(SCAN_SLICE_NETLIST) || { echo "scan-shift-top: no routed slice netlist $(SCAN_SLICE_NETLIST)"; exit 1; }
+	$(call scan_shift,riu_top,$(SCAN_TOP_NETLIST),$(SCAN_SLICE_NETLIST),tests/scan/top_dut.sv,$(CHECKS_BUILD)/scan_top)
+	$(PYTHON) scripts/scan_shift.py check --out $(CHECKS_BUILD)/scan_top --response $(CHECKS_BUILD)/scan_top/response.txt --verbose
+
+# Two faulty copies of the routed slice must fail, each for its own reason: one
+# with flop 100 of chain 5 cut from its scan input, one with the scan inputs of
+# flop 50 of chain 2 and flop 60 of chain 9 exchanged, which joins the head of
+# chain 9 to the tail of chain 2.
+SCAN_BAD := $(CHECKS_BUILD)/scan_bad
+SCAN_CUT_FAULTS := chain 5: riu_slice: net scan_cut_open has no driver|chain 5: its output follows its input at no lag
+SCAN_SWAP_FAULTS := chain 2: scan_out\[2\] is fed from scan_in\[9\]|chain 2: scan_out\[2\] carries the data of scan_in\[9\]
+
+scan-shift-bad-input: scan-shift-slice
+	@rm -rf $(SCAN_BAD) && mkdir -p $(SCAN_BAD)
+	$(PYTHON) scripts/scan_shift.py mutate --netlist $(SCAN_SLICE_NETLIST) --chains $(CHECKS_BUILD)/scan_slice/chains.json \
+	  --cut 5,100 --out $(SCAN_BAD)/cut/riu_slice.v
+	$(call scan_shift,riu_slice,$(SCAN_BAD)/cut/riu_slice.v,,tests/scan/slice_dut.sv,$(SCAN_BAD)/cut/run)
+	@if $(PYTHON) scripts/scan_shift.py check --out $(SCAN_BAD)/cut/run --response $(SCAN_BAD)/cut/run/response.txt; then \
+	  echo "scan-shift-bad-input: a cut chain passed"; exit 1; fi
+	@test $$(grep -cE '^FAIL ($(SCAN_CUT_FAULTS))' $(SCAN_BAD)/cut/run/report.txt) -eq 2 \
+	  || { echo "scan-shift-bad-input: the cut chain failed for another reason"; exit 1; }
+	$(PYTHON) scripts/scan_shift.py mutate --netlist $(SCAN_SLICE_NETLIST) --chains $(CHECKS_BUILD)/scan_slice/chains.json \
+	  --swap 2,50,9,60 --out $(SCAN_BAD)/swap/riu_slice.v
+	$(call scan_shift,riu_slice,$(SCAN_BAD)/swap/riu_slice.v,,tests/scan/slice_dut.sv,$(SCAN_BAD)/swap/run)
+	@if $(PYTHON) scripts/scan_shift.py check --out $(SCAN_BAD)/swap/run --response $(SCAN_BAD)/swap/run/response.txt; then \
+	  echo "scan-shift-bad-input: swapped flops passed"; exit 1; fi
+	@test $$(grep -cE '^FAIL ($(SCAN_SWAP_FAULTS))' $(SCAN_BAD)/swap/run/report.txt) -eq 2 \
+	  || { echo "scan-shift-bad-input: the swapped flops failed for another reason"; exit 1; }
+	@echo "scan-shift-bad-input: a cut link and two swapped flops were both rejected"
+
+# Reset check on the RTL of riu_top. The clock gate wrapper needs the kit model of its cell.
+# $(call reset_xcheck,FOLDER,RTL_FILES)
+RESET_MODELS := tb/models/fakeram_256x64.v $(SCAN_KIT)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+define reset_xcheck
+	@mkdir -p $(1)
+	@printf '%s\n' $(RESET_MODELS) $(2) tests/reset/reset_xcheck_tb.sv > $(1)/files.f
+endef
+
+RESET_CHECK := $(CHECKS_BUILD)/reset
+reset-xcheck:
+	@rm -rf $(RESET_CHECK)
+	$(call reset_xcheck,$(RESET_CHECK),$(TOP_RTL))
+	@$(call simulate,$(RESET_CHECK)/files.f,reset_xcheck_tb,$(RESET_CHECK)/sim.log) \
+	  || { grep -E 'ERROR|FAIL|error' $(RESET_CHECK)/sim.log | head -n 20; echo "reset-xcheck: failed"; exit 1; }
+	@grep '^reset_xcheck:' $(RESET_CHECK)/sim.log
+	@grep -q '^reset_xcheck: PASS$$' $(RESET_CHECK)/sim.log || { echo "reset-xcheck: no verdict in the log"; exit 1; }
+
+# The copy keeps fence_pending in riu_ingress out of reset. Its X must reach
+# fence_ready once the sweep ends.
+RESET_BAD := $(CHECKS_BUILD)/reset_bad
+reset-xcheck-bad-input:
+	@rm -rf $(RESET_BAD)
+	$(PYTHON) tests/reset/drop_reset.py --files $(TOP_RTL) --module-file rtl/riu_ingress.sv --flop fence_pending --out $(RESET_BAD)/rtl
+	$(call reset_xcheck,$(RESET_BAD),$(addprefix $(RESET_BAD)/rtl/,$(notdir $(TOP_RTL))))
+	@if $(call simulate,$(RESET_BAD)/files.f,reset_xcheck_tb,$(RESET_BAD)/sim.log); then \
+	  echo "reset-xcheck-bad-input: the copy without a reset passed"; exit 1; fi
+	@grep -m 1 'reset_xcheck: edge [0-9]* after rst_n fell: fence_ready is x' $(RESET_BAD)/sim.log \
+	  || { tail -n 20 $(RESET_BAD)/sim.log; echo "reset-xcheck-bad-input: failed for another reason"; exit 1; }
+	@echo "reset-xcheck-bad-input: fence_pending without reset rejected"
