@@ -371,8 +371,9 @@ Reset
 clock running, because the logic behind the synchronizer resets synchronously. While
 it is low, and until the directory sweep ends, every ready output
 (``wr0_ready``, ``wr1_ready``, ``fence_ready``, ``ack_ready``) is low,
-``flit_valid``, ``cmpl_valid`` and ``reg_ack`` are low, and no request is
-taken. Reset empties every queue, FIFO, skid buffer and open flit, clears
+``flit_valid`` and ``cmpl_valid`` are low, and no transfer is taken.
+``reg_ack`` is low while ``rst_n`` is low, and register requests other than
+``DIR_CMD`` are served once the synchronizer has released the logic. Reset empties every queue, FIFO, skid buffer and open flit, clears
 the filter, every write pointer, overflow mark, sharer union, outstanding
 count, counter register, ``ERROR`` and the directory staging registers, sets
 the flit credit counter to ``FLIT_CREDITS``, and opens epoch 0. After
