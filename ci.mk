@@ -29,3 +29,5 @@ ci-layout:
 	  signoff run signoff/riu_top.toml --early $(BUILD)/riu_top/synth/riu_top.v -j $(CI_JOBS) --out $(CI_OUT)/early_top
 	@scripts/ci_step.sh $(CI_OUT) floorplan_check $(MAKE) --no-print-directory floorplan-check
 	@scripts/ci_step.sh $(CI_OUT) floorplan_check_bad_input $(MAKE) --no-print-directory floorplan-check-selftest
+	@scripts/ci_step.sh $(CI_OUT) reset_xcheck $(MAKE) --no-print-directory reset-xcheck
+	@scripts/ci_step.sh $(CI_OUT) reset_xcheck_bad_input $(MAKE) --no-print-directory reset-xcheck-bad-input

@@ -13,6 +13,8 @@ EXPECTED = [
     "early_top",
     "floorplan_check",
     "floorplan_check_bad_input",
+    "reset_xcheck",
+    "reset_xcheck_bad_input",
 ]
 
 out = pathlib.Path(sys.argv[1])
