@@ -13,11 +13,11 @@ ci:
 
 ci-function-top:
 	@scripts/ci_step.sh $(CI_OUT) function_top \
-	  signoff run signoff/riu_top.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_OUT)/signoff_top
+	  signoff run signoff/riu_top.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/signoff_top
 
 ci-function-slice:
 	@scripts/ci_step.sh $(CI_OUT) function_slice \
-	  signoff run signoff/riu_slice.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_OUT)/signoff_slice
+	  signoff run signoff/riu_slice.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/signoff_slice
 
 ci-layout:
 	@scripts/ci_step.sh $(CI_OUT) place_slice $(MAKE) --no-print-directory place-slice
