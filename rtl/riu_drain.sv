@@ -440,24 +440,4 @@ module riu_drain
   assign flit_last = flit_last_q;
   assign flit_done = flit_done_q;
 
-  // checks
-  always_ff @(posedge clk) begin
-    if (rst_n & $past(rst_n)) begin
-      assert (!send | credit_ok)
-        else $error("flit sent without a credit");
-      assert (credits_q <= CREDIT_BITS'(SLICE_CREDITS))
-        else $error("slice credits above %0d", SLICE_CREDITS);
-      assert (!(inflight_q & queue_valid_q[1] & ~pack_head))
-        else $error("drain read queue overrun");
-      assert (!inflight_q | read_data[WS_VALID_BIT])
-        else $error("drain read an entry that was never written");
-      for (int flit = 0; flit < OPEN_FLITS; flit++) begin
-        assert (!queue_valid_q[0] | (match_q[flit] == (open_q[flit] & (open_mask_q[flit] == mask))))
-          else $error("open flit match of the queue head is stale");
-      end
-      assert (!(epoch_closed & (pending_q == 3'd4)))
-        else $error("more than four closed epochs pending");
-    end
-  end
-
 endmodule

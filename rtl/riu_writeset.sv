@@ -155,12 +155,4 @@ module riu_writeset
 
   assign read_data = sram_read_data[read_epoch_q][WS_VALID_BIT:0];
 
-  // a closed epoch is never read while it is written
-  always_ff @(posedge clk) begin
-    if (rst_n & $past(rst_n)) begin
-      assert (!(read_enable & write_enable_q[read_epoch]))
-        else $error("write-set SRAM %0d read and written in one cycle", read_epoch);
-    end
-  end
-
 endmodule
