@@ -705,9 +705,40 @@ difference between the clock arrival at the spine's registers and at the
 slices' registers comes out of one share or the other, which is why the
 spine's branch is balanced against the slice's insertion delay. The longest
 top share is the E1 path from the skid register through arbitration and
-steering and about 230 um of wire to the far slices. The budgets are set once
-more from flat timing with extracted parasitics across both levels, and that
-one set holds at all four placements.
+steering and about 230 um of wire to the far slices.
+
+The budgets were set once more from flat timing with extracted parasitics
+across both levels (runs/flat_timing.rst). The first cut held for every
+functional port at all four placements, but with only 36 ps to spare on
+``in_page`` into the east slices, and it left the top nothing for its scan
+route. The second and final set is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - slice ports
+     - first cut
+     - from flat timing
+     - why it moved
+   * - functional inputs, ``-max``
+     - 0.85 ns
+     - 0.90 ns
+     - the east slices' ``in_page`` had 36 ps over the first cut, while the
+       slice's own input paths had over 150 ps to spare
+   * - outputs, ``-max``
+     - 0.85 ns
+     - 0.85 ns
+     - every output held with room
+   * - outputs, ``-min``
+     - 0
+     - -35 ps
+     - the merge FIFO's registers are clocked up to 20 ps after the slice's
+       register mean, so a slice output must not change until 35 ps after it
+   * - scan ports, ``-max``
+     - 0.85 ns (func), 5.0 ns (shift)
+     - half the period plus 325 ps in both modes
+     - the top gives its scan ports half the period and needs up to 275 ps
+       to reach the far slices from the leg's south edge
 
 Hold across the boundary depends on the same balance. The SRAM inputs will
 need hold buffers, since the macro asks for 50 ps of hold at all corners.
