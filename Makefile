@@ -249,3 +249,4 @@ FORCE:
 -include flow/riu_top/top.mk
 include ci.mk
 include tests/checks.mk
+include tests/targets.mk

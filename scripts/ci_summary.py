@@ -15,6 +15,7 @@ EXPECTED = [
     "floorplan_check_bad_input",
     "reset_xcheck",
     "reset_xcheck_bad_input",
+    "target_checks_bad_input",
 ]
 
 out = pathlib.Path(sys.argv[1])
