@@ -17,7 +17,7 @@ include flow/riu_slice/floorplan.mk
 
 .PHONY: all synth synth-slice synth-top floorplan-slice place-slice picture-slice equivalence-slice floorplan-check floorplan-check-selftest FORCE
 .PHONY: cts-slice grt-slice route-slice views-slice picture-route-slice
-all: synth
+all: handoff
 
 # RTL file lists come from designs/*.json
 design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
@@ -250,3 +250,4 @@ FORCE:
 include ci.mk
 include tests/checks.mk
 include tests/targets.mk
+include signoff.mk
