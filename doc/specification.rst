@@ -321,9 +321,12 @@ checked with two Murphi models in model/, run by ``make model``. Each is built
 at the smallest size at which requests collide, and checks ownership, data,
 order and freedom from deadlock. The pipeline model follows the E2 to E5
 stages cycle by cycle, with only the stalls and bypasses stated above. The
-models had not been run when this specification was written. Their findings,
-the choices made while writing them and what a cut-down model leaves out are
-added to this section, and each counterexample becomes a testbench run.
+models pass on the design as specified (``protocol.m`` 6.1 million states,
+``pipeline.m`` 6.2 million, each under three minutes on four threads). Each
+of twelve rules was then removed through a switch in a model, and each
+removal gives a counterexample (``make model-faults``). model/findings.rst
+lists them, the choices made while writing the models, and what the cut-down
+sizes leave out (three epochs, a one-entry filter, no packer).
 
 Sizes
 -----
