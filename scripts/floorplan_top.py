@@ -18,6 +18,10 @@ SLICE_HALO = 2.16
 PIN_MARGIN = 1.08
 PIN_STRIP = 1.0
 
+# The router takes the notch for an obstruction of wide metal, which M5 must keep 0.072 um from, so the pins on
+# the notch floor stand two M5 pitches inside it.
+NOTCH_PIN_GAP = 0.096
+
 # The spine channel is planned at half density, because it also takes the repeaters of the slice buses.
 CHANNEL_DENSITY = 0.5
 
@@ -296,7 +300,7 @@ def main():
     north_bits = group_bits(ports, LEG_NORTH_EDGE)
     slots = edge_slots(leg_low, leg_high, HORIZONTAL_EDGE_LAYERS)
     for bit, (x, layer, along, across) in zip(north_bits, spread(north_bits, slots)):
-        placements.append((bit, layer, x, notch_y - along / 2, across, along))
+        placements.append((bit, layer, x, notch_y - NOTCH_PIN_GAP - along / 2, across, along))
 
     # core_clk sits on M7 at the middle of the leg, where the clock trunk starts north
     layer, pitch, offset, along, across = CLOCK_PIN

@@ -146,8 +146,9 @@ foreach tap $taps {
   $pin connect $tap_net
 }
 
-# M6 and M7 at double width and spacing for every net of the H
-create_ndr -name htree -spacing {M6:M7 *2} -width {M6:M7 *2}
+# Double spacing on M6 and M7 for every net of the H. The width stays the least, because these layers take only
+# the widths of their width table (0.032 um, then 0.16 um), and the router tapers any other to the least.
+create_ndr -name htree -spacing {M6:M7 *2}
 foreach net [$block getNets] {
   if {[string match htree_* [$net getName]] && $net ne $spine_net && $net ne $gate_net} {
     assign_ndr -ndr htree -net [$net getName]

@@ -3,12 +3,22 @@
 set block [ord::get_db_block]
 set max_chain_length 300
 
-# chain ends are the RTL's scan_in and scan_out ports
+# Chain ends are the RTL's scan_in and scan_out ports, from RIU_SCAN_FIRST_CHAIN on. At the top the chains
+# below it pass straight through to the slices and are left alone.
+set first_chain 0
+if {[info exists ::env(RIU_SCAN_FIRST_CHAIN)]} {
+  set first_chain $::env(RIU_SCAN_FIRST_CHAIN)
+}
+if {$first_chain > 0 && [$block findBTerm "scan_in\[[expr {$first_chain - 1}]\]"] == "NULL"} {
+  error "scan_stitch: no scan_in\[[expr {$first_chain - 1}]\] below the first chain $first_chain"
+}
 set chains 0
-while {[$block findBTerm "scan_in\[$chains\]"] != "NULL"} {
+while {[$block findBTerm "scan_in\[[expr {$first_chain + $chains}]\]"] != "NULL"} {
   incr chains
 }
-if {$chains == 0 || [$block findBTerm "scan_out\[[expr {$chains - 1}]\]"] == "NULL"} {
+set last_chain [expr {$first_chain + $chains - 1}]
+if {$chains == 0 || [$block findBTerm "scan_out\[$last_chain\]"] == "NULL"
+    || [$block findBTerm "scan_out\[[expr {$last_chain + 1}]\]"] != "NULL"} {
   error "scan_stitch: scan_in and scan_out ports do not match"
 }
 
@@ -70,10 +80,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set south [lsort -integer -decreasing -index 2 [lrange $strip $half end]]
   set order [concat $north $south]
 
-  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set port [expr {$first_chain + $chain}]
+  set scan_in [$block findBTerm "scan_in\[$port\]"]
   set net [$scan_in getNet]
   if {$net == "NULL"} {
-    set net [odb::dbNet_create $block "scan_in\[$chain\]"]
+    set net [odb::dbNet_create $block "scan_in\[$port\]"]
     $scan_in connect $net
   }
   foreach flop $order {
@@ -87,7 +98,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
   }
 
-  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  set scan_out [$block findBTerm "scan_out\[$port\]"]
   set old [$scan_out getNet]
   $scan_out disconnect
   $scan_out connect $net
@@ -96,4 +107,4 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
   lappend lengths [llength $order]
 }
-puts "scan_stitch: $count flops in $chains chains of [lindex [lsort -integer $lengths] 0] to [lindex [lsort -integer $lengths] end]"
+puts "scan_stitch: $count flops in $chains chains (ports $first_chain to $last_chain) of [lindex [lsort -integer $lengths] 0] to [lindex [lsort -integer $lengths] end]"

@@ -7,58 +7,154 @@ def = "build/riu_top/final/riu_top.def"
 gds = "build/riu_top/final/riu_top.gds"
 
 [power]
-# supply bumps on the M9 straps, 50 um apart for each rail
+# supply bumps on the M9 straps, 50 um apart for each rail, each fed along 16 um of its strap
 sources.VDD = [
-  ["M9", 25.000, 25.000],
-  ["M9", 25.000, 75.000],
-  ["M9", 25.000, 125.000],
-  ["M9", 25.000, 175.000],
-  ["M9", 25.000, 225.000],
-  ["M9", 25.000, 275.000],
-  ["M9", 75.000, 25.000],
-  ["M9", 75.000, 75.000],
-  ["M9", 75.000, 125.000],
-  ["M9", 75.000, 175.000],
-  ["M9", 75.000, 225.000],
-  ["M9", 75.000, 275.000],
-  ["M9", 125.000, 25.000],
-  ["M9", 125.000, 75.000],
-  ["M9", 125.000, 125.000],
-  ["M9", 125.000, 175.000],
-  ["M9", 125.000, 225.000],
-  ["M9", 125.000, 275.000],
-  ["M9", 175.000, 25.000],
-  ["M9", 175.000, 75.000],
-  ["M9", 175.000, 125.000],
-  ["M9", 175.000, 175.000],
-  ["M9", 175.000, 225.000],
-  ["M9", 175.000, 275.000],
-  ["M9", 225.000, 25.000],
-  ["M9", 225.000, 75.000],
-  ["M9", 225.000, 125.000],
+  ["M9", 25.000, 17.000], ["M9", 25.000, 19.000], ["M9", 25.000, 21.000],
+  ["M9", 25.000, 23.000], ["M9", 25.000, 25.000], ["M9", 25.000, 27.000],
+  ["M9", 25.000, 29.000], ["M9", 25.000, 31.000], ["M9", 25.000, 33.000],
+  ["M9", 25.000, 67.000], ["M9", 25.000, 69.000], ["M9", 25.000, 71.000],
+  ["M9", 25.000, 73.000], ["M9", 25.000, 75.000], ["M9", 25.000, 77.000],
+  ["M9", 25.000, 79.000], ["M9", 25.000, 81.000], ["M9", 25.000, 83.000],
+  ["M9", 25.000, 117.000], ["M9", 25.000, 119.000], ["M9", 25.000, 121.000],
+  ["M9", 25.000, 123.000], ["M9", 25.000, 125.000], ["M9", 25.000, 127.000],
+  ["M9", 25.000, 129.000], ["M9", 25.000, 131.000], ["M9", 25.000, 133.000],
+  ["M9", 25.000, 167.000], ["M9", 25.000, 169.000], ["M9", 25.000, 171.000],
+  ["M9", 25.000, 173.000], ["M9", 25.000, 175.000], ["M9", 25.000, 177.000],
+  ["M9", 25.000, 179.000], ["M9", 25.000, 181.000], ["M9", 25.000, 183.000],
+  ["M9", 25.000, 217.000], ["M9", 25.000, 219.000], ["M9", 25.000, 221.000],
+  ["M9", 25.000, 223.000], ["M9", 25.000, 225.000], ["M9", 25.000, 227.000],
+  ["M9", 25.000, 229.000], ["M9", 25.000, 231.000], ["M9", 25.000, 233.000],
+  ["M9", 25.000, 267.000], ["M9", 25.000, 269.000], ["M9", 25.000, 271.000],
+  ["M9", 25.000, 273.000], ["M9", 25.000, 275.000], ["M9", 25.000, 277.000],
+  ["M9", 25.000, 279.000], ["M9", 25.000, 281.000], ["M9", 25.000, 283.000],
+  ["M9", 75.000, 17.000], ["M9", 75.000, 19.000], ["M9", 75.000, 21.000],
+  ["M9", 75.000, 23.000], ["M9", 75.000, 25.000], ["M9", 75.000, 27.000],
+  ["M9", 75.000, 29.000], ["M9", 75.000, 31.000], ["M9", 75.000, 33.000],
+  ["M9", 75.000, 67.000], ["M9", 75.000, 69.000], ["M9", 75.000, 71.000],
+  ["M9", 75.000, 73.000], ["M9", 75.000, 75.000], ["M9", 75.000, 77.000],
+  ["M9", 75.000, 79.000], ["M9", 75.000, 81.000], ["M9", 75.000, 83.000],
+  ["M9", 75.000, 117.000], ["M9", 75.000, 119.000], ["M9", 75.000, 121.000],
+  ["M9", 75.000, 123.000], ["M9", 75.000, 125.000], ["M9", 75.000, 127.000],
+  ["M9", 75.000, 129.000], ["M9", 75.000, 131.000], ["M9", 75.000, 133.000],
+  ["M9", 75.000, 167.000], ["M9", 75.000, 169.000], ["M9", 75.000, 171.000],
+  ["M9", 75.000, 173.000], ["M9", 75.000, 175.000], ["M9", 75.000, 177.000],
+  ["M9", 75.000, 179.000], ["M9", 75.000, 181.000], ["M9", 75.000, 183.000],
+  ["M9", 75.000, 217.000], ["M9", 75.000, 219.000], ["M9", 75.000, 221.000],
+  ["M9", 75.000, 223.000], ["M9", 75.000, 225.000], ["M9", 75.000, 227.000],
+  ["M9", 75.000, 229.000], ["M9", 75.000, 231.000], ["M9", 75.000, 233.000],
+  ["M9", 75.000, 267.000], ["M9", 75.000, 269.000], ["M9", 75.000, 271.000],
+  ["M9", 75.000, 273.000], ["M9", 75.000, 275.000], ["M9", 75.000, 277.000],
+  ["M9", 75.000, 279.000], ["M9", 75.000, 281.000], ["M9", 75.000, 283.000],
+  ["M9", 125.000, 17.000], ["M9", 125.000, 19.000], ["M9", 125.000, 21.000],
+  ["M9", 125.000, 23.000], ["M9", 125.000, 25.000], ["M9", 125.000, 27.000],
+  ["M9", 125.000, 29.000], ["M9", 125.000, 31.000], ["M9", 125.000, 33.000],
+  ["M9", 125.000, 67.000], ["M9", 125.000, 69.000], ["M9", 125.000, 71.000],
+  ["M9", 125.000, 73.000], ["M9", 125.000, 75.000], ["M9", 125.000, 77.000],
+  ["M9", 125.000, 79.000], ["M9", 125.000, 81.000], ["M9", 125.000, 83.000],
+  ["M9", 125.000, 117.000], ["M9", 125.000, 119.000], ["M9", 125.000, 121.000],
+  ["M9", 125.000, 123.000], ["M9", 125.000, 125.000], ["M9", 125.000, 127.000],
+  ["M9", 125.000, 129.000], ["M9", 125.000, 131.000], ["M9", 125.000, 133.000],
+  ["M9", 125.000, 167.000], ["M9", 125.000, 169.000], ["M9", 125.000, 171.000],
+  ["M9", 125.000, 173.000], ["M9", 125.000, 175.000], ["M9", 125.000, 177.000],
+  ["M9", 125.000, 179.000], ["M9", 125.000, 181.000], ["M9", 125.000, 183.000],
+  ["M9", 125.000, 217.000], ["M9", 125.000, 219.000], ["M9", 125.000, 221.000],
+  ["M9", 125.000, 223.000], ["M9", 125.000, 225.000], ["M9", 125.000, 227.000],
+  ["M9", 125.000, 229.000], ["M9", 125.000, 231.000], ["M9", 125.000, 233.000],
+  ["M9", 125.000, 267.000], ["M9", 125.000, 269.000], ["M9", 125.000, 271.000],
+  ["M9", 125.000, 273.000], ["M9", 125.000, 275.000], ["M9", 125.000, 277.000],
+  ["M9", 125.000, 279.000], ["M9", 125.000, 281.000], ["M9", 125.000, 283.000],
+  ["M9", 175.000, 17.000], ["M9", 175.000, 19.000], ["M9", 175.000, 21.000],
+  ["M9", 175.000, 23.000], ["M9", 175.000, 25.000], ["M9", 175.000, 27.000],
+  ["M9", 175.000, 29.000], ["M9", 175.000, 31.000], ["M9", 175.000, 33.000],
+  ["M9", 175.000, 67.000], ["M9", 175.000, 69.000], ["M9", 175.000, 71.000],
+  ["M9", 175.000, 73.000], ["M9", 175.000, 75.000], ["M9", 175.000, 77.000],
+  ["M9", 175.000, 79.000], ["M9", 175.000, 81.000], ["M9", 175.000, 83.000],
+  ["M9", 175.000, 117.000], ["M9", 175.000, 119.000], ["M9", 175.000, 121.000],
+  ["M9", 175.000, 123.000], ["M9", 175.000, 125.000], ["M9", 175.000, 127.000],
+  ["M9", 175.000, 129.000], ["M9", 175.000, 131.000], ["M9", 175.000, 133.000],
+  ["M9", 175.000, 167.000], ["M9", 175.000, 169.000], ["M9", 175.000, 171.000],
+  ["M9", 175.000, 173.000], ["M9", 175.000, 175.000], ["M9", 175.000, 177.000],
+  ["M9", 175.000, 179.000], ["M9", 175.000, 181.000], ["M9", 175.000, 183.000],
+  ["M9", 175.000, 217.000], ["M9", 175.000, 219.000], ["M9", 175.000, 221.000],
+  ["M9", 175.000, 223.000], ["M9", 175.000, 225.000], ["M9", 175.000, 227.000],
+  ["M9", 175.000, 229.000], ["M9", 175.000, 231.000], ["M9", 175.000, 233.000],
+  ["M9", 175.000, 267.000], ["M9", 175.000, 269.000], ["M9", 175.000, 271.000],
+  ["M9", 175.000, 273.000], ["M9", 175.000, 275.000], ["M9", 175.000, 277.000],
+  ["M9", 175.000, 279.000], ["M9", 175.000, 281.000], ["M9", 175.000, 283.000],
+  ["M9", 225.000, 17.000], ["M9", 225.000, 19.000], ["M9", 225.000, 21.000],
+  ["M9", 225.000, 23.000], ["M9", 225.000, 25.000], ["M9", 225.000, 27.000],
+  ["M9", 225.000, 29.000], ["M9", 225.000, 31.000], ["M9", 225.000, 33.000],
+  ["M9", 225.000, 67.000], ["M9", 225.000, 69.000], ["M9", 225.000, 71.000],
+  ["M9", 225.000, 73.000], ["M9", 225.000, 75.000], ["M9", 225.000, 77.000],
+  ["M9", 225.000, 79.000], ["M9", 225.000, 81.000], ["M9", 225.000, 83.000],
+  ["M9", 225.000, 117.000], ["M9", 225.000, 119.000], ["M9", 225.000, 121.000],
+  ["M9", 225.000, 123.000], ["M9", 225.000, 125.000], ["M9", 225.000, 127.000],
+  ["M9", 225.000, 129.000], ["M9", 225.000, 131.000], ["M9", 225.000, 133.000],
 ]
 sources.VSS = [
-  ["M9", 50.000, 50.000],
-  ["M9", 50.000, 100.000],
-  ["M9", 50.000, 150.000],
-  ["M9", 50.000, 200.000],
-  ["M9", 50.000, 250.000],
-  ["M9", 100.000, 50.000],
-  ["M9", 100.000, 100.000],
-  ["M9", 100.000, 150.000],
-  ["M9", 100.000, 200.000],
-  ["M9", 100.000, 250.000],
-  ["M9", 150.000, 50.000],
-  ["M9", 150.000, 100.000],
-  ["M9", 150.000, 150.000],
-  ["M9", 150.000, 200.000],
-  ["M9", 150.000, 250.000],
-  ["M9", 200.000, 50.000],
-  ["M9", 200.000, 100.000],
-  ["M9", 200.000, 150.000],
-  ["M9", 250.000, 50.000],
-  ["M9", 250.000, 100.000],
-  ["M9", 250.000, 150.000],
+  ["M9", 50.000, 42.000], ["M9", 50.000, 44.000], ["M9", 50.000, 46.000],
+  ["M9", 50.000, 48.000], ["M9", 50.000, 50.000], ["M9", 50.000, 52.000],
+  ["M9", 50.000, 54.000], ["M9", 50.000, 56.000], ["M9", 50.000, 58.000],
+  ["M9", 50.000, 92.000], ["M9", 50.000, 94.000], ["M9", 50.000, 96.000],
+  ["M9", 50.000, 98.000], ["M9", 50.000, 100.000], ["M9", 50.000, 102.000],
+  ["M9", 50.000, 104.000], ["M9", 50.000, 106.000], ["M9", 50.000, 108.000],
+  ["M9", 50.000, 142.000], ["M9", 50.000, 144.000], ["M9", 50.000, 146.000],
+  ["M9", 50.000, 148.000], ["M9", 50.000, 150.000], ["M9", 50.000, 152.000],
+  ["M9", 50.000, 154.000], ["M9", 50.000, 156.000], ["M9", 50.000, 158.000],
+  ["M9", 50.000, 192.000], ["M9", 50.000, 194.000], ["M9", 50.000, 196.000],
+  ["M9", 50.000, 198.000], ["M9", 50.000, 200.000], ["M9", 50.000, 202.000],
+  ["M9", 50.000, 204.000], ["M9", 50.000, 206.000], ["M9", 50.000, 208.000],
+  ["M9", 50.000, 242.000], ["M9", 50.000, 244.000], ["M9", 50.000, 246.000],
+  ["M9", 50.000, 248.000], ["M9", 50.000, 250.000], ["M9", 50.000, 252.000],
+  ["M9", 50.000, 254.000], ["M9", 50.000, 256.000], ["M9", 50.000, 258.000],
+  ["M9", 100.000, 42.000], ["M9", 100.000, 44.000], ["M9", 100.000, 46.000],
+  ["M9", 100.000, 48.000], ["M9", 100.000, 50.000], ["M9", 100.000, 52.000],
+  ["M9", 100.000, 54.000], ["M9", 100.000, 56.000], ["M9", 100.000, 58.000],
+  ["M9", 100.000, 92.000], ["M9", 100.000, 94.000], ["M9", 100.000, 96.000],
+  ["M9", 100.000, 98.000], ["M9", 100.000, 100.000], ["M9", 100.000, 102.000],
+  ["M9", 100.000, 104.000], ["M9", 100.000, 106.000], ["M9", 100.000, 108.000],
+  ["M9", 100.000, 142.000], ["M9", 100.000, 144.000], ["M9", 100.000, 146.000],
+  ["M9", 100.000, 148.000], ["M9", 100.000, 150.000], ["M9", 100.000, 152.000],
+  ["M9", 100.000, 154.000], ["M9", 100.000, 156.000], ["M9", 100.000, 158.000],
+  ["M9", 100.000, 192.000], ["M9", 100.000, 194.000], ["M9", 100.000, 196.000],
+  ["M9", 100.000, 198.000], ["M9", 100.000, 200.000], ["M9", 100.000, 202.000],
+  ["M9", 100.000, 204.000], ["M9", 100.000, 206.000], ["M9", 100.000, 208.000],
+  ["M9", 100.000, 242.000], ["M9", 100.000, 244.000], ["M9", 100.000, 246.000],
+  ["M9", 100.000, 248.000], ["M9", 100.000, 250.000], ["M9", 100.000, 252.000],
+  ["M9", 100.000, 254.000], ["M9", 100.000, 256.000], ["M9", 100.000, 258.000],
+  ["M9", 150.000, 42.000], ["M9", 150.000, 44.000], ["M9", 150.000, 46.000],
+  ["M9", 150.000, 48.000], ["M9", 150.000, 50.000], ["M9", 150.000, 52.000],
+  ["M9", 150.000, 54.000], ["M9", 150.000, 56.000], ["M9", 150.000, 58.000],
+  ["M9", 150.000, 92.000], ["M9", 150.000, 94.000], ["M9", 150.000, 96.000],
+  ["M9", 150.000, 98.000], ["M9", 150.000, 100.000], ["M9", 150.000, 102.000],
+  ["M9", 150.000, 104.000], ["M9", 150.000, 106.000], ["M9", 150.000, 108.000],
+  ["M9", 150.000, 142.000], ["M9", 150.000, 144.000], ["M9", 150.000, 146.000],
+  ["M9", 150.000, 148.000], ["M9", 150.000, 150.000], ["M9", 150.000, 152.000],
+  ["M9", 150.000, 154.000], ["M9", 150.000, 156.000], ["M9", 150.000, 158.000],
+  ["M9", 150.000, 192.000], ["M9", 150.000, 194.000], ["M9", 150.000, 196.000],
+  ["M9", 150.000, 198.000], ["M9", 150.000, 200.000], ["M9", 150.000, 202.000],
+  ["M9", 150.000, 204.000], ["M9", 150.000, 206.000], ["M9", 150.000, 208.000],
+  ["M9", 150.000, 242.000], ["M9", 150.000, 244.000], ["M9", 150.000, 246.000],
+  ["M9", 150.000, 248.000], ["M9", 150.000, 250.000], ["M9", 150.000, 252.000],
+  ["M9", 150.000, 254.000], ["M9", 150.000, 256.000], ["M9", 150.000, 258.000],
+  ["M9", 200.000, 42.000], ["M9", 200.000, 44.000], ["M9", 200.000, 46.000],
+  ["M9", 200.000, 48.000], ["M9", 200.000, 50.000], ["M9", 200.000, 52.000],
+  ["M9", 200.000, 54.000], ["M9", 200.000, 56.000], ["M9", 200.000, 58.000],
+  ["M9", 200.000, 92.000], ["M9", 200.000, 94.000], ["M9", 200.000, 96.000],
+  ["M9", 200.000, 98.000], ["M9", 200.000, 100.000], ["M9", 200.000, 102.000],
+  ["M9", 200.000, 104.000], ["M9", 200.000, 106.000], ["M9", 200.000, 108.000],
+  ["M9", 200.000, 142.000], ["M9", 200.000, 144.000], ["M9", 200.000, 146.000],
+  ["M9", 200.000, 148.000], ["M9", 200.000, 150.000], ["M9", 200.000, 152.000],
+  ["M9", 200.000, 154.000], ["M9", 200.000, 156.000], ["M9", 200.000, 158.000],
+  ["M9", 250.000, 42.000], ["M9", 250.000, 44.000], ["M9", 250.000, 46.000],
+  ["M9", 250.000, 48.000], ["M9", 250.000, 50.000], ["M9", 250.000, 52.000],
+  ["M9", 250.000, 54.000], ["M9", 250.000, 56.000], ["M9", 250.000, 58.000],
+  ["M9", 250.000, 92.000], ["M9", 250.000, 94.000], ["M9", 250.000, 96.000],
+  ["M9", 250.000, 98.000], ["M9", 250.000, 100.000], ["M9", 250.000, 102.000],
+  ["M9", 250.000, 104.000], ["M9", 250.000, 106.000], ["M9", 250.000, 108.000],
+  ["M9", 250.000, 142.000], ["M9", 250.000, 144.000], ["M9", 250.000, 146.000],
+  ["M9", 250.000, 148.000], ["M9", 250.000, 150.000], ["M9", 250.000, 152.000],
+  ["M9", 250.000, 154.000], ["M9", 250.000, 156.000], ["M9", 250.000, 158.000],
 ]
 
 [[mode]]

@@ -40,8 +40,10 @@ export MACRO_PLACEMENT_TCL = $(RIU_FLOORPLAN_DIR)/macros.tcl
 export PDN_TCL = $(RIU_FLOW_DIR)/pdn.tcl
 
 # routing: M1 to M7 for signals, M6 and M7 only over the slices, M8 and M9 for supply
+# The clock layers bind the trunk nets, which reach only buffers: the H and the upper levels of the spine's
+# branches stay on M6 and M7, and the leaf nets route like signals.
 export MIN_ROUTING_LAYER = M2
-export MIN_CLK_ROUTING_LAYER = M4
+export MIN_CLK_ROUTING_LAYER = M6
 export MAX_ROUTING_LAYER = M7
 
 # placement
@@ -49,15 +51,40 @@ export PLACE_DENSITY = 0.55
 export TNS_END_PERCENT = 100
 export SKIP_REPORT_METRICS = 1
 
+# scan: the spine's flops are swapped after the floorplan and stitched into chains 56 to 81 after a first
+# placement. Chains 0 to 55 pass straight through to the slices.
+export RIU_SCAN_FIRST_CHAIN = 56
+
 # clock tree: the H from scripts/htree.tcl, the spine's branches by the tree builder, then balance and repair
 export SKIP_CTS_REPAIR_TIMING = 1
+# Hold is repaired with some slack in hand, because sign-off reads it one corner at a time from extracted wires.
+# Setup keeps 25 ps in hand after the tree and at global route, because the extracted wires of the routed top
+# read up to 20 ps slower than the global route's estimate on the write-stream inputs.
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 25
 # The slices' insertion in ps, used where their slow view states no clock tree path (the plan's figure)
 export RIU_SLICE_CLOCK_INSERTION = 220
 
+# global route, detailed route and fill
+# The flow's own repair after global routing is skipped, and post_global_route.tcl repairs timing alone.
+export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL = $(RIU_FLOW_DIR)/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(RIU_FLOW_DIR)/post_global_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(RIU_FLOW_DIR)/post_detail_route.tcl
+export POST_FILLCELL_TCL = $(RIU_FLOW_DIR)/post_fillcell.tcl
+
+# final report and GDS, with the slice's own layout merged in
+export PRE_FINAL_REPORT_TCL = $(RIU_FLOW_DIR)/pre_final_report.tcl
+export POST_FINAL_REPORT_TCL = $(RIU_FLOW_DIR)/post_final_report.tcl
+RIU_SLICE_GDS ?= $(RIU_ROOT)/build/riu_slice/final/riu_slice.gds
+export ADDITIONAL_GDS = $(RIU_SLICE_GDS)
+
 # hooks
 export POST_SYNTH_TCL = $(RIU_FLOW_DIR)/post_synth.tcl
+export POST_FLOORPLAN_TCL = $(RIU_FLOW_DIR)/post_floorplan.tcl
 export POST_MACRO_PLACE_TCL = $(RIU_FLOW_DIR)/post_macro_place.tcl
 export POST_PDN_TCL = $(RIU_FLOW_DIR)/post_pdn.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(RIU_FLOW_DIR)/post_global_place_skip_io.tcl
 export POST_GLOBAL_PLACE_TCL = $(RIU_FLOW_DIR)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(RIU_FLOW_DIR)/post_detail_place.tcl
 export PRE_CTS_TCL = $(RIU_ROOT)/scripts/htree.tcl
@@ -69,6 +96,7 @@ export RIU_COMMON = $(RIU_ROOT)/flow/common
 export RIU_FLOW_DIR
 export RIU_SDC
 export RIU_SLICE_SLOW_LIB
+export RIU_SLICE_FAST_LIB
 export RIU_FLOORPLAN_DIR
 export RIU_TOP_REPORTS ?= $(RIU_ROOT)/build/riu_top/reports
 export RIU_TOP_PLACED_DEF ?= $(RIU_ROOT)/build/riu_top/placed/riu_top.def

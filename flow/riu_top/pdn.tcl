@@ -14,18 +14,27 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.7
 
 # top mesh
-# Each rail's M8 and M9 straps are 10 um apart, so that every fifth one passes under a bump of the 50 um
-# lattice (VDD at 25 + 50n um, VSS at 50 + 50n um from the die corner). The offset counts from the core edge,
-# so it must follow any change of the core margin (2.16 um).
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.4 -pitch 10 -offset 2.84
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.4 -pitch 10 -offset 2.84
+# Sign-off draws each slice's current from the middle of its M5 supply pins, which are 0.12 um wide (3.9 ohm a
+# micron), so the length of pin between that line and the nearest M8 strap sets most of the drop. Each rail's
+# M8 straps are 5 um apart, and the offset puts the slices' middle lines (y = 70.74 and 228.42 um) within
+# 1.4 um of a strap of either rail in both rows.
+add_pdn_stripe -grid top -layer M8 -width 1.4 -spacing 1.1 -pitch 5 -offset 2.42
+
+# Each rail's M9 straps are 10 um apart, so that every fifth one passes under a bump of the 50 um lattice (VDD
+# at 25 + 50n um, VSS at 50 + 50n um from the die corner). The offset counts from the core edge, so it must
+# follow any change of the core margin (2.16 um). M9 takes 3.6 um, which keeps the 1 um that wide M9 needs
+# between the rails.
+add_pdn_stripe -grid top -layer M9 -width 3.6 -spacing 1.4 -pitch 10 -offset 2.84
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 
-# The M5 to M8 stacks are kept to two cuts a row and column, so that each takes little of the M6 and M7 tracks
-# that carry the slice buses and the clock tree. Their cut pitch keeps V6 apart as the deck needs.
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078 -max_rows 2 -max_columns 2
+# The M5 to M8 stacks cross the M6 and M7 tracks that carry the slice buses and the clock tree, so they stay
+# small. With M8 straps every 2.5 um the spine's stacks stand that close along each of its M5 straps, and at two
+# cuts a row and column they left global routing over capacity in the channel. The spine draws a few mW, so
+# its stacks take one cut a layer, and the slices' take two a row and column. The cut pitch keeps V6 apart as
+# the deck needs.
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078 -max_rows 1 -max_columns 1
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # slices: their M5 supply pins meet the M8 straps that cross them

@@ -87,6 +87,10 @@ puts [format "htree balance: taps at %.1f ps, target %.1f ps, %d pads" $tap_arri
 
 detailed_placement
 
+# The chains were stitched by place before the tree existed, so most links crossed between clock branches and
+# each wanted hold buffers. They are stitched again along the tree.
+source $::env(RIU_SCRIPTS)/scan_reorder.tcl
+
 # Port budgets count from the built tree, so the SDC is read again before repair.
 set ::clock_tree_built 1
 read_sdc $::env(RIU_SDC)
@@ -96,32 +100,12 @@ detailed_placement
 estimate_parasitics -placement
 
 # taps, spine registers and slack on the built tree
-set report [open $::env(RIU_TOP_REPORTS)/cts_clock.txt w]
-set late {}
-set early {}
-foreach name {u_slice0 u_slice1 u_slice2 u_slice3} {
-  set pin [get_pins $name/core_clk]
-  lappend late [get_property $pin arrival_max_rise]
-  lappend early [get_property $pin arrival_min_rise]
-  puts $report [format "%-9s core_clk late %6.1f ps  early %6.1f ps" $name [lindex $late end] [lindex $early end]]
-}
-puts $report [format "tap-to-tap skew: late %.1f ps, early %.1f ps" \
-  [expr {[tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$late]}] \
-  [expr {[tcl::mathfunc::max {*}$early] - [tcl::mathfunc::min {*}$early]}]]
-puts $report [format "slice insertion %.1f ps, spine target %.1f ps, %d pads" $insertion $target $pads]
-set arrivals {}
-foreach {root pins} $groups {
-  foreach pin $pins {
-    lappend arrivals [get_property $pin arrival_max_rise]
-  }
-}
-puts $report [format "spine registers: %d, late arrival %.1f to %.1f ps" [llength $arrivals] \
-  [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+source $::env(RIU_FLOW_DIR)/reports.tcl
+riu_top_timing_summary cts
+riu_top_clock_summary cts
+set report [open $::env(RIU_TOP_REPORTS)/cts_clock.txt a]
+puts $report [format "balance: slice insertion %.1f ps, spine target %.1f ps, %d pads" $insertion $target $pads]
 close $report
-report_worst_slack -max -digits 1 >> $::env(RIU_TOP_REPORTS)/cts_clock.txt
-report_tns -max -digits 1 >> $::env(RIU_TOP_REPORTS)/cts_clock.txt
-report_worst_slack -min -digits 1 >> $::env(RIU_TOP_REPORTS)/cts_clock.txt
-report_clock_skew -digits 1 >> $::env(RIU_TOP_REPORTS)/cts_clock.txt
 
 file mkdir [file dirname $::env(RIU_TOP_CTS_DEF)]
 write_def $::env(RIU_TOP_CTS_DEF)

@@ -263,11 +263,11 @@ def main():
     write_lef(out / "riu_slice.lef", ports, width, height, pins)
 
     # Arcs count from the clock pin, as the slice's own views will, so they take in its clock insertion. The
-    # slow view holds the slice's port budgets: it keeps 400 ps of the cycle from its registers' clock, and
-    # half the cycle on the scan ports. The fast view gives a short clock-to-output to keep hold at the top
-    # pessimistic.
+    # slow view gives every port, the scan chain ends included, the slice's budget of 850 ps outside, which
+    # leaves 400 ps of the cycle from its registers' clock. The fast view gives a short clock-to-output to keep
+    # hold at the top pessimistic.
     def slow(name):
-        inside = PERIOD // 2 if name.startswith("scan") else PERIOD - BUDGET
+        inside = PERIOD - BUDGET
         return INSERTION["slow"] + inside, inside - INSERTION["slow"], 20 - INSERTION["slow"]
 
     def fast(name):

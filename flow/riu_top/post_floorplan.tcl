@@ -1,0 +1,1 @@
+source $::env(RIU_SCRIPTS)/scan_swap.tcl
