@@ -166,8 +166,10 @@ this table was written.
      - No figure is added to the locked limits. The sign-off command counts
        each hardened block at the power of its own sign-off run, drawn at its
        supply pins.
-     - the top's sign-off ir check, open until it has run with the slice's
-       views
+     - the top's sign-off power and ir checks, run on the routed top with
+       the slice's views: each slice counts with the 26.2 mW of its own run
+       (107.7 mW in all). The drop still exceeds the top's 2% (2.3% VDD,
+       2.9% VSS), which stays open in signoff/pending
    * - R2-2
      - The flit port's starting credit count was not agreed with the link
        controller. Starting at zero and returning credits only for consumed
