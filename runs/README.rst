@@ -135,6 +135,29 @@ give the paths, the cause and the fix.
      - not given
      - `top_htree.rst`_
 
+   * - 2026-12-23
+     - 4537424
+     - ``riu_slice``, ports rebudgeted from flat timing
+     - GDS and sign-off (PASS)
+     - +67.1 (sign-off)
+     - 0
+     - +12.1 (sign-off)
+     - 0 (global route)
+     - 0 (router and deck)
+     - 2,526 in 94.8 x 137.2
+     - `slice_route.rst`_
+   * - 2026-12-23
+     - 393efb7
+     - ``riu_top`` on the slice's views, scripted H-tree, spine scan
+     - GDS and sign-off (FAIL: ir only)
+     - +41.3 (sign-off)
+     - 0
+     - +9.8 (sign-off)
+     - 0 (global route)
+     - 0 (router and deck)
+     - 4,196 in the notched 265.2 x 300.2 die
+     - `top_route.rst`_
+
 .. _slice_fd48_scan.rst: slice_fd48_scan.rst
 .. _slice_place_fd40.rst: slice_place_fd40.rst
 .. _slice_place_fd48.rst: slice_place_fd48.rst
@@ -145,3 +168,4 @@ give the paths, the cause and the fix.
 
 The cell counts at first synthesis, and the choice of ``FILTER_DEPTH`` that
 follows from them, are in `cell_counts.rst <cell_counts.rst>`_.
+.. _top_route.rst: top_route.rst
