@@ -165,7 +165,7 @@ give the paths, the cause and the fix.
 .. _top_regions.rst: top_regions.rst
 .. _top_place.rst: top_place.rst
 .. _top_htree.rst: top_htree.rst
+.. _top_route.rst: top_route.rst
 
 The cell counts at first synthesis, and the choice of ``FILTER_DEPTH`` that
 follows from them, are in `cell_counts.rst <cell_counts.rst>`_.
-.. _top_route.rst: top_route.rst
