@@ -336,6 +336,16 @@ comes off those paths. No lead passes both checks, so the balance is left
 on the slices' latest register, and the slice output budget is for the
 rebudget from flat timing.
 
+Sign-off
+--------
+
+The first whole sign-off, on the first routed top, failed gatesim (an
+assertion of the slice RTL, since removed), structure (unused port bits,
+since listed), levels (the slice RTL had changed since its own run), ir and
+record. The whole run on the final layout passed 28 checks and failed ir
+alone (2.32% and 2.86%). Excerpts are in
+`signoff_riu_top.txt <signoff_riu_top.txt>`_.
+
 Not run or not checked
 ----------------------
 
