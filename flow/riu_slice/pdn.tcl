@@ -10,7 +10,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M5
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.976 -offset 1.5
+# The top's drop analysis feeds each slice from the middle of these pins, so their width sets most of the top's
+# drop: 0.12 um left it at 2.3 to 2.9%. M5 takes the widths of its width table up to 0.48 um, and 0.408 um costs
+# 30% of the M5 tracks, where routing uses a tenth.
+add_pdn_stripe -grid core -layer M5 -width 0.408 -spacing 0.072 -pitch 2.976 -offset 1.5
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
