@@ -65,6 +65,13 @@ export SETUP_SLACK_MARGIN = 25
 # The slices' insertion in ps, used where their slow view states no clock tree path (the plan's figure)
 export RIU_SLICE_CLOCK_INSERTION = 220
 
+# The merge FIFO's entries capture the slices' flit_data, whose hold budget lets them be clocked at most 35 ps
+# after the slice's register mean. Balanced to the slice's latest register, they asked for the data up to 65 ps
+# after that mean at SS (runs/flat_timing.rst), so their gates aim this much earlier. They hold 6,072 of the
+# spine's 7,365 registers, so the lead also moves the top's own mean, from which its ports are timed: at 50 ps
+# the path from u_slice0's scan_out to the leg missed by 90 ps after the tree.
+export RIU_MERGE_FIFO_LEAD = 35
+
 # global route, detailed route and fill
 # The flow's own repair after global routing is skipped, and post_global_route.tcl repairs timing alone.
 export SKIP_INCREMENTAL_REPAIR = 1

@@ -14,10 +14,10 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.7
 
 # top mesh
-# Sign-off draws each slice's current from the middle of its M5 supply pins, which are 0.12 um wide (3.9 ohm a
-# micron), so the length of pin between that line and the nearest M8 strap sets most of the drop. Each rail's
-# M8 straps are 5 um apart, and the offset puts the slices' middle lines (y = 70.74 and 228.42 um) within
-# 1.4 um of a strap of either rail in both rows.
+# Sign-off draws each slice's current from the middle of its M5 supply pins, which are 0.408 um wide (1.1 ohm a
+# micron), so the length of pin between that line and the nearest M8 strap, and the stack there, set most of the
+# drop. Each rail's M8 straps are 5 um apart, and the offset puts the slices' middle lines (y = 70.74 and
+# 228.42 um) within 1.4 um of a strap of either rail in both rows.
 add_pdn_stripe -grid top -layer M8 -width 1.4 -spacing 1.1 -pitch 5 -offset 2.42
 
 # Each rail's M9 straps are 10 um apart, so that every fifth one passes under a bump of the 50 um lattice (VDD
@@ -38,5 +38,8 @@ add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078 -max_rows 1 -max_colu
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # slices: their M5 supply pins meet the M8 straps that cross them
+# The slices' 0.408 um pins would take two cut columns, and those stacks cost the slice buses 22,000 gcell
+# tracks on M7 and left global routing 15 edges over. One column and two rows keep M7 as with the narrow pins,
+# and the drop stays within the top's 2%.
 define_pdn_grid -name slice -macro -cells riu_slice -voltage_domains CORE -grid_over_pg_pins
-add_pdn_connect -grid slice -layers {M5 M8} -cut_pitch 0.078 -max_rows 2 -max_columns 2
+add_pdn_connect -grid slice -layers {M5 M8} -cut_pitch 0.078 -max_rows 2 -max_columns 1

@@ -63,10 +63,11 @@ foreach inst [$block getInsts] {
 set pad_cell BUFx2_ASAP7_75t_R
 set pads 0
 foreach {root pins} $groups {
+  set aim [expr {[string match u_flit_merge.* $root] ? $target - $::env(RIU_MERGE_FIFO_LEAD) : $target}]
   set before [mean_arrival $pins]
   set arrival $before
   set step 0.0
-  while {$target - $arrival > max($step, 10.0) / 2} {
+  while {$aim - $arrival > max($step, 10.0) / 2} {
     set root_pin [get_pins $root]
     set location [[[sta::sta_to_db_pin $root_pin] getInst] getLocation]
     insert_buffer -buffer_cell $pad_cell -load_pins $root_pin -buffer_name htree_pad$pads -net_name htree_pad$pads \
@@ -81,7 +82,7 @@ foreach {root pins} $groups {
       error "htree balance: a pad at $root did not delay its registers"
     }
   }
-  puts [format "htree balance: %-60s %4d registers, %6.1f -> %6.1f ps" $root [llength $pins] $before $arrival]
+  puts [format "htree balance: %-60s %4d registers, %6.1f -> %6.1f ps (aim %.1f)" $root [llength $pins] $before $arrival $aim]
 }
 puts [format "htree balance: taps at %.1f ps, target %.1f ps, %d pads" $tap_arrival $target $pads]
 
