@@ -29,7 +29,8 @@ this table was written.
      - Directory loads and reads are items of the slice's stream, granted a
        slot by the ingress arbiter. The slice input never stalls.
      - ``+test=directory``, ``CHECK directory loads between saturating
-       writes to one slice``
+       writes to one slice`` and ``CHECK a write directly behind a load of
+       its page``
    * - DR-2
      - Epoch numbers come back every fourth fence. A filter entry inserted
        just after a fence marker's clear survives into epoch e+4, and a write
@@ -38,8 +39,9 @@ this table was written.
      - serious
      - Filter entries carry a generation. A fence marker advances it at E2
        and clears all entries at E4.
-     - ``+test=filter``, ``CHECK same page in epochs e and e+4``, and the
-       slice pipeline model
+     - ``+test=filter``, ``CHECK same page in epochs e and e+4``, ``CHECK a
+       page after four generation steps`` and ``CHECK one page across two
+       back-to-back generation steps``, and the slice pipeline model
    * - DR-3
      - Page P is logged with sharers {1}. A directory load makes them {1, 5}.
        A second write to P in the same epoch matches the filter and is
@@ -48,7 +50,8 @@ this table was written.
      - A directory write advances the generation and clears the filter at
        E4, as a fence marker does.
      - ``+test=filter``, ``CHECK a directory load that adds a sharer clears
-       the filter``
+       the filter``, ``CHECK a load between a missed write and a write of its
+       page`` and ``CHECK write, load and write of one page back to back``
    * - DR-4
      - The last flit of an epoch reaches the spine's FIFO and sets drain-done
        while ``flit_`` has no credits. With the count still zero, the fence
@@ -86,8 +89,9 @@ this table was written.
        or names an epoch that is not closed, is dropped and sets a sticky bit
        in ``ERROR``.
      - ``+test=reset``, ``CHECK reset in mid-traffic``, ``CHECK stray
-       acknowledgments after reset set the error`` and ``CHECK fences are
-       correct after reset``
+       acknowledgments after reset set the error``, ``CHECK fences are
+       correct after reset`` and ``CHECK stray acknowledgment held through
+       the sweep is dropped``
    * - DR-8
      - The E1 path to the far slices (skid register, 19-input XOR fold,
        grant, steering and about 230 um of wire) comes to 864 ps with derates
@@ -127,7 +131,9 @@ this table was written.
        draining alone sends 0.8 flit a cycle.
      - minor
      - FIFO depth and credits cover the loop plus one, six.
-     - ``+test=workload``, ``CHECK one slice draining alone``
+     - ``+test=workload``, ``CHECK one slice draining alone``, and
+       ``+test=credits``, ``CHECK one slice fills its FIFO with flit credits
+       at zero``
    * - DR-13
      - Retirement is in order, so a fence whose last acknowledgment came early
        waits for the fence ahead and completes after more than 5 cycles.
@@ -196,7 +202,8 @@ this table was written.
      - One parameter, ``SLICE_CREDITS`` = 6, sets both the slice's credits
        and the FIFO depth.
      - ``+test=workload``, ``CHECK one slice draining alone`` (one flit a
-       cycle)
+       cycle), and ``+test=credits``, ``CHECK one slice fills its FIFO with
+       flit credits at zero`` (the FIFO holds all six)
 
 The readers also checked and found sound the 6-cycle uncontended write path
 with the SRAM's registered read, the open write-set and the drain never
@@ -206,3 +213,28 @@ the pin counts on every edge, the M6 capacity for the buses, the SRAM read
 and tag compare in about 580 ps, clock insertion recomputed at about 480 ps
 against the 595 ps limit, and about 11 scan chains a slice, where 12 are
 planned.
+
+Found since
+-----------
+
+While the bench checks for the fence and reset cases were written, one more
+weakness was found by reading the RTL against the interface. It has no
+visible effect at the ports, so it is listed here and not changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - finding
+     - effect
+     - covered by
+   * - L-1
+     - ``riu_fence`` takes acknowledgments on its own registered ready, not
+       on the gated ``ack_ready`` of the port. For about two cycles after
+       ``rst_n`` falls it can take an acknowledgment that the port does not
+       show as taken.
+     - The reset clears the fence state that the acknowledgment touched, so
+       nothing is visible at the ports. A link controller that counts its
+       own acknowledgments across a reset would see one more taken than the
+       unit shows.
+     - not tested; ``+test=reset`` checks only the ports

@@ -2,6 +2,7 @@
 """Transaction-level model of riu_top, and the generator of the testbench cases."""
 
 import argparse
+import copy
 import functools
 import os
 import random
@@ -76,6 +77,10 @@ OP_EXPECT_FLIT = 0x21
 OP_EXPECT_SLOT = 0x22
 OP_EXPECT_CMPL = 0x23
 OP_LOOP = 0x24
+OP_ACK_HOLD = 0x25
+OP_DIR_TRIAL = 0x26
+OP_TRIAL_OUTCOME = 0x27
+OP_TRIAL_REPORT = 0x28
 OP_LABEL = 0x30
 OP_END = 0x3F
 
@@ -86,7 +91,7 @@ BARRIER_OPS = {OP_SETTLE, OP_LOGLAT, OP_LOGRATE_BEGIN, OP_LOGRATE_END, OP_CHECK_
                OP_CHECK_OUTSTANDING, OP_END}
 
 # script commands that leave the write streams running
-NON_BARRIERS = {"label", "wait_cmpl", "ack_raw", "ack_over", "credit_extra", "repeat"}
+NON_BARRIERS = {"label", "wait_cmpl", "ack_raw", "ack_over", "ack_hold", "credit_extra", "repeat"}
 
 # write flags
 WRITE_JOINT = 0x2
@@ -173,6 +178,8 @@ class SliceModel:
         self.directory = [[(0, 0, 0)] * SETS for _ in range(WAYS)]
         self.filter = []
         self.counters = {"logged": 0, "misses": 0, "repeats": 0, "overflows": 0}
+        self.unknown = set()
+        self.doubt = set()
         self.writesets = [[] for _ in range(EPOCHS)]
         self.overflowed = [False] * EPOCHS
         self.union = [0] * EPOCHS
@@ -186,15 +193,21 @@ class SliceModel:
                 return mask
         return None
 
+    # Pages in doubt are held in some orders of a directory trial and not in others. They
+    # must not be written, and no page may be pushed out, until the next clear.
     def insert(self, page):
         self.filter.append(page)
         if len(self.filter) > FILTER_DEPTH:
+            if self.doubt:
+                raise ValueError("slice %d: the filter's content depends on a directory trial" % self.index)
             self.filter.pop(0)
 
     def bump(self, name):
         self.counters[name] = (self.counters[name] + 1) & 0xFFFFFFFF
 
     def write(self, page, epoch):
+        if page in self.doubt:
+            raise ValueError("slice %d: page %x may or may not be a repeat after a directory trial" % (self.index, page))
         if page in self.filter:
             self.bump("repeats")
             return
@@ -217,6 +230,7 @@ class SliceModel:
         mask = (entry >> 30) & 0xFFFF
         self.directory[way][set_index] = (state, tag, mask)
         self.filter = []
+        self.doubt = set()
 
     def directory_read(self, way, set_index):
         state, tag, mask = self.directory[way][set_index]
@@ -232,6 +246,7 @@ class SliceModel:
         self.overflowed[following] = False
         self.union[following] = 0
         self.filter = []
+        self.doubt = set()
         return flits, entries, overflowed
 
 
@@ -260,6 +275,7 @@ class Evaluation:
         self.variant = variant
         self.order = random.Random(variant.order_seed) if variant.order_seed is not None else None
         self.records = []
+        self.held_ack = False
         self.reset_unit()
 
     def reset_unit(self):
@@ -344,6 +360,8 @@ class Evaluation:
     def counter_value(self, address):
         slice_index = (address - REG_LOGGED) // 16
         name = ["logged", "misses", "repeats", "overflows"][((address - REG_LOGGED) % 16) // 4]
+        if name in self.slices[slice_index].unknown:
+            raise ValueError("%s of slice %d depends on the order that a directory trial took" % (name, slice_index))
         return self.slices[slice_index].counters[name]
 
     def register_value(self, address):
@@ -372,6 +390,11 @@ class Evaluation:
 
         if kind == "loop":
             self.loop(command)
+            return
+
+        if kind == "dir_trial":
+            self.flush()
+            self.trial(command)
             return
 
         if kind == "write":
@@ -436,6 +459,10 @@ class Evaluation:
             emit(record(OP_RESET, int(wait), cycles))
             self.pending = []
             self.reset_unit()
+            # An acknowledgment held on the port through reset is taken when the sweep ends, with no epoch closed.
+            if self.held_ack:
+                self.error |= ERROR_ACK_NOT_CLOSED
+                self.held_ack = False
         elif kind == "raw":
             emit(command[1])
         else:
@@ -462,6 +489,88 @@ class Evaluation:
         self.records = kept
         self.records.append(record(OP_LOOP, times, len(template)))
 
+    def trial(self, command):
+        """Puts a directory write at every place among a few writes and perhaps a fence. The
+        bench tells the place that the unit took from the slice's counters, and the writes after
+        the trial (rescue) leave the same write-sets and flits at every place."""
+        _, slice_index, way, set_index, entry, members, offset, target, rescue = command
+        emit = self.records.append
+        emit(record(OP_DIR_TRIAL, slice_index | (way << 2) | ((offset & 0xFF) << 8) | (len(members) << 16),
+                    set_index, entry))
+        for member in members:
+            if member[0] == "write":
+                _, stream, page, flags = member
+                emit(record(OP_WRITE, stream | flags, 0, page))
+            else:
+                _, seq, payload, flags = member
+                emit(record(OP_FENCE, self.open_epoch | flags, seq, payload))
+        self.entry_lo = entry & 0x3FFFFFFF
+        self.entry_hi = entry >> 30
+        self.dir_cmd = set_index | (way << 8) | (slice_index << 9) | (1 << 12)
+        self.mixed[slice_index].update(("stream 0", "stream 1"))
+
+        names = ("logged", "misses", "repeats")
+        kept = self.records
+        self.records = []
+        branches = []
+        for place in range(len(members) + 1):
+            branch = copy.deepcopy(self)
+            model = branch.slices[slice_index]
+            before = [model.counters[name] for name in names]
+            for item in members[:place] + (("dir_write",),) + members[place:]:
+                if item[0] == "write":
+                    branch.slices[slice_of(item[2])].write(item[2], branch.open_epoch)
+                elif item[0] == "dir_write":
+                    model.directory_write(way, set_index, entry)
+                else:
+                    branch.close_epoch(item[1], item[2])
+                    branch.mixed[slice_index].update(("stream 0", "stream 1"))
+            outcome = tuple((model.counters[name] - before[index]) & 0xFF for index, name in enumerate(names))
+            for stream, page in rescue:
+                branch.slices[slice_of(page)].write(page, branch.open_epoch)
+            branches.append((outcome, branch))
+        self.records = kept
+
+        chosen = branches[0][1]
+        doubt = set()
+        for _, branch in branches:
+            doubt |= set(branch.slices[slice_index].filter) ^ set(chosen.slices[slice_index].filter)
+
+        def state(branch):
+            slices = [(item.directory, [page for page in item.filter if page not in doubt], item.writesets,
+                       item.overflowed, item.union, item.counters["logged"], item.counters["overflows"])
+                      for item in branch.slices]
+            return slices, branch.open_epoch, branch.unretired, branch.records, branch.mixed
+        for _, branch in branches[1:]:
+            if state(branch) != state(chosen):
+                raise SystemExit("a directory trial in slice %d leaves results that depend on its order" % slice_index)
+        chosen.slices[slice_index].doubt |= doubt
+        for name in ("misses", "repeats"):
+            if len({branch.slices[slice_index].counters[name] for _, branch in branches}) > 1:
+                chosen.slices[slice_index].unknown.add(name)
+
+        outcomes = []
+        for outcome, _ in branches:
+            if outcome not in outcomes:
+                outcomes.append(outcome)
+        if target is not None:
+            wanted = branches[target][0]
+            if sum(outcome == wanted for outcome, _ in branches) != 1:
+                raise SystemExit("the target place of a directory trial in slice %d has no outcome of its own"
+                                 % slice_index)
+
+        self.slices = chosen.slices
+        self.open_epoch = chosen.open_epoch
+        self.unretired = chosen.unretired
+        self.mixed = chosen.mixed
+        self.records += chosen.records
+        for index, outcome in enumerate(outcomes):
+            flags = int(target is not None and outcome == branches[target][0]) | (int(index == len(outcomes) - 1) << 1)
+            flags |= int(target is not None) << 2
+            emit(record(OP_TRIAL_OUTCOME, flags, 0, outcome[0] | (outcome[1] << 8) | (outcome[2] << 16)))
+        for stream, page in rescue:
+            emit(record(OP_WRITE, stream, 0, page))
+
     def non_barrier(self, command):
         kind = command[0]
         emit = self.records.append
@@ -482,6 +591,10 @@ class Evaluation:
             _, seq = command
             emit(record(OP_ACK_OVER, 0, seq))
             self.error |= ERROR_ACK_UNDERFLOW
+        elif kind == "ack_hold":
+            _, seq = command
+            emit(record(OP_ACK_HOLD, 0, seq))
+            self.held_ack = True
         elif kind == "credit_extra":
             emit(record(OP_CREDIT_EXTRA))
             self.error |= ERROR_CREDIT_OVERFLOW
@@ -510,6 +623,7 @@ class Script:
         self.commands = []
         self.seq = 0
         self.used_entries = set()
+        self.placed = {}
 
     def add(self, *command):
         self.commands.append(command)
@@ -569,6 +683,38 @@ class Script:
     def wait_flits(self, seq):
         self.raw(OP_WAIT_FLITS, 0, seq)
 
+    def ack_hold(self, seq):
+        """Keeps the held acknowledgments of fence seq on the port through the next reset."""
+        self.add("ack_hold", seq)
+
+    def trial_fence(self, payload=None):
+        """A fence for a directory trial, taken together with the joint writes ahead of it."""
+        if payload is None:
+            payload = self.rng.getrandbits(64)
+        seq = self.seq
+        self.seq += 1
+        return ("fence", seq, payload, 0x4)
+
+    def directory_trial(self, slice_index, way, set_index, entry, members, offset, target=None, rescue=()):
+        """A directory write whose request is offset cycles after the first member write is
+        offered; target is the place among the members whose outcome must show at least once."""
+        self.add("dir_trial", slice_index, way, set_index, entry, tuple(members), offset, target, tuple(rescue))
+
+    def back_to_back_trials(self, slice_index, way, mask, offsets):
+        """Two writes of one missing page, back to back on stream 0, with a load of the page
+        at each offset. Only a load that lands between them gives a miss and a logged write
+        with no repeat, and a third write after the load logs the page in every order."""
+        for offset in offsets:
+            page = self.miss_page(slice_index)
+            set_index = page & 0xFF
+            self.used_entries.add((slice_index, way, set_index))
+            entry = 1 | ((page >> 10) << 2) | (mask << 30)
+            members = (("write", 0, page, 0), ("write", 0, page, 0))
+            self.directory_trial(slice_index, way, set_index, entry, members, offset, 1, ((0, page),))
+        seq = self.fence()
+        self.wait_cmpl(seq)
+        self.raw(OP_TRIAL_REPORT)
+
     def ack_release(self, seq, timed=False, figure=False):
         self.raw(OP_ACK_RELEASE, int(timed) | (int(figure) << 1), seq)
 
@@ -591,6 +737,7 @@ class Script:
             entry = state | (tag << 2) | (mask << 30)
             self.add("dir_write", slice_index, entry_way, set_index, entry, False)
             pages.append(page_of(slice_index, set_index, tag))
+            self.placed[(slice_index, pages[-1])] = (entry_way, set_index, entry)
         return pages
 
     def miss_page(self, slice_index):
@@ -834,6 +981,47 @@ def case_filter():
     script.read_counters()
     seq = script.fence()
     script.wait_cmpl(seq)
+
+    # A fence and three loads bring a 2-bit generation back to where the first write
+    # left its entry, so only the clear keeps the second write from matching it.
+    script.label("a page after four generation steps")
+    steady = script.load(3, [0x0410], 11)
+    way, set_index, entry = script.placed[(3, steady[0])]
+    script.write(0, steady[0])
+    script.fence()
+    for mask in (0x0410, 0x0410, 0x0C10):
+        script.add("dir_write", 3, way, set_index, (entry & ~(0xFFFF << 30)) | (mask << 30), False)
+    script.write(0, steady[0])
+    seq = script.fence()
+    script.wait_cmpl(seq)
+    script.read_counters((3,))
+
+    script.label("a load between a missed write and a write of its page")
+    page = script.miss_page(0)
+    script.used_entries.add((0, 1, page & 0xFF))
+    script.write(1, page)
+    script.add("dir_write", 0, 1, page & 0xFF, 1 | ((page >> 10) << 2) | (0x0024 << 30), False)
+    script.write(1, page)
+    seq = script.fence()
+    script.wait_cmpl(seq)
+    script.read_counters((0,))
+
+    # The page is written with the fence and again right after it, and a load that keeps
+    # its entry is requested at each offset, so in some trial the fence marker and the
+    # load sit back to back between the two writes.
+    script.label("one page across two back-to-back generation steps")
+    for offset, page in zip(range(-6, 4), steady[1:]):
+        way, set_index, entry = script.placed[(3, page)]
+        fence = script.trial_fence()
+        members = (("write", 0, page, WRITE_JOINT), fence, ("write", 0, page, 0))
+        script.directory_trial(3, way, set_index, entry, members, offset)
+        script.wait_cmpl(fence[1])
+    seq = script.fence()
+    script.wait_cmpl(seq)
+    script.read_counters((3,))
+
+    script.label("write, load and write of one page back to back")
+    script.back_to_back_trials(2, 0, 0x0600, range(-7, 3))
     script.finish()
     return script
 
@@ -894,6 +1082,24 @@ def case_directory():
     seq = script.fence()
     script.wait_cmpl(seq)
     script.read_counters((0,))
+
+    # An idle slot carries page 0 through the slice's stages, so page 0 must still
+    # be logged when it follows idle cycles.
+    script.label("page 0 after idle cycles")
+    way = next(way for way in range(WAYS) if (0, way, 0) not in script.used_entries)
+    script.used_entries.add((0, way, 0))
+    script.add("dir_write", 0, way, 0, 1 | (0x0140 << 30), False)
+    script.write(0, 0)
+    script.write(1, 0, gap=3)
+    script.write(0, 0, gap=6)
+    seq = script.fence()
+    script.write(1, 0, gap=2)
+    seq = script.fence()
+    script.wait_cmpl(seq)
+    script.read_counters((0,))
+
+    script.label("a write directly behind a load of its page")
+    script.back_to_back_trials(1, 1, 0x9000, range(-7, 3))
 
     script.label("directory entry staging registers")
     script.add("reg_write", REG_DIR_ENTRY_LO, 0x12345679)
@@ -1031,6 +1237,18 @@ def case_fences():
     script.link(consume=100, ack_mode=ACK_PROMPT)
     script.wait_cmpl(seq)
 
+    # Both writes are taken with the fence, so one of them still waits in its skid
+    # buffer for the slice's slot when the fence is ready to go.
+    script.label("both streams to one slice in the cycle of a fence")
+    for index in range(SLICES):
+        script.write(0, pages[index][20], flags=WRITE_JOINT)
+        script.write(1, pages[index][21], flags=WRITE_JOINT)
+        script.fence(flags=0x4)
+        script.write(0, pages[index][22])
+        script.write(1, pages[index][23])
+        seq = script.fence()
+        script.wait_cmpl(seq)
+
     script.label("flit and acknowledgment of one epoch in one cycle")
     script.link(consume=100, ack_mode=ACK_PROMPT)
     for turn in range(30):
@@ -1090,6 +1308,19 @@ def case_credits():
     seq = script.fence()
     script.wait(80)
     script.link(consume=100, ack_mode=ACK_PROMPT, gaps=10)
+    script.wait_cmpl(seq)
+
+    # Five masks in turn make one flit a page, 24 in all from slice 3: eight fill the
+    # link, six the slice's FIFO, and the rest wait in the slice.
+    script.label("one slice fills its FIFO with flit credits at zero")
+    single = script.load(3, [0x0003, 0x0500, 0x7000, 0x0008, 0x00F0], 24)
+    script.link(consume=0, ack_mode=ACK_MERGED)
+    for page in single:
+        script.write(1, page)
+    seq = script.fence()
+    script.wait(150)
+    script.raw(OP_CHECK_CREDITS, 0, FLIT_CREDITS)
+    script.link(consume=100, ack_mode=ACK_MERGED)
     script.wait_cmpl(seq)
     script.settle()
     script.read_counters()
@@ -1177,6 +1408,40 @@ def case_reset():
     script.wait_cmpl(seq)
     script.read_counters((1,))
     script.raw(OP_CHECK_STATUS)
+
+    # The acknowledgments owed for a fence stay on the port, as one, through the reset
+    # and the sweep. They are taken when the sweep ends, with no epoch closed.
+    script.label("stray acknowledgment held through the sweep is dropped")
+    first_load = len(script.commands)
+    pages = [script.load(index, [0x0006, 0x0900, 0x0030], 8) for index in range(SLICES)]
+    loads = script.commands[first_load:]
+    loaded = set(script.used_entries)
+    script.link(consume=100, ack_mode=ACK_HELD)
+    for turn in range(16):
+        script.write(turn % 2, pages[turn % SLICES][turn % 8])
+    seq = script.fence()
+    script.wait_flits(seq)
+    script.wait(8)
+    script.ack_hold(seq)
+    for turn in range(16):
+        script.write(turn % 2, pages[(turn + 1) % SLICES][turn % 8])
+    script.wait(5)
+    script.reset(MINIMUM_RESET, True)
+    script.wait(8)
+    script.add("reg_read", REG_ERROR)
+    script.raw(OP_CHECK_OUTSTANDING)
+    script.raw(OP_CHECK_STATUS)
+    script.add("reg_write", REG_ERROR, 0x2)
+    script.commands += loads
+    script.used_entries |= loaded
+    script.link(consume=100, ack_mode=ACK_MERGED)
+    for trial in range(3):
+        for turn in range(16):
+            script.write(turn % 2, pages[(turn + trial) % SLICES][turn % 8])
+        script.fence()
+    script.wait_cmpl(script.seq - 1)
+    script.read_counters()
+    script.add("reg_read", REG_ERROR)
     script.finish()
     return script
 

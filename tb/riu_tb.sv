@@ -23,6 +23,7 @@ module riu_tb;
   localparam logic [15:0] REG_DIR_ENTRY_HI = 16'h0024;
   localparam logic [15:0] REG_DIR_CMD = 16'h0028;
   localparam logic [15:0] REG_LOGGED = 16'h0100;
+  localparam int TRIAL_COUNTERS = 3;
 
   // case record opcodes, as written by model/riu_model.py
   localparam logic [7:0] OP_HEADER = 8'h00;
@@ -62,6 +63,10 @@ module riu_tb;
   localparam logic [7:0] OP_EXPECT_SLOT = 8'h22;
   localparam logic [7:0] OP_EXPECT_CMPL = 8'h23;
   localparam logic [7:0] OP_LOOP = 8'h24;
+  localparam logic [7:0] OP_ACK_HOLD = 8'h25;
+  localparam logic [7:0] OP_DIR_TRIAL = 8'h26;
+  localparam logic [7:0] OP_TRIAL_OUTCOME = 8'h27;
+  localparam logic [7:0] OP_TRIAL_REPORT = 8'h28;
   localparam logic [7:0] OP_LABEL = 8'h30;
   localparam logic [7:0] OP_END = 8'h3F;
   localparam logic [63:0] CASE_MAGIC = 64'h5249554341534531;
@@ -183,6 +188,7 @@ module riu_tb;
     bit counted;
     bit timed;
     bit figure;
+    bit held;
   } ack_item_t;
 
   typedef struct {
@@ -227,6 +233,7 @@ module riu_tb;
   logic [63:0] fence_payload = '0;
   int fence_seq = 0;
   int fence_epoch = 0;
+  int fence_not_before = 0;
 
   // register port
   reg_item_t reg_queue [$];
@@ -251,6 +258,8 @@ module riu_tb;
   ack_item_t ack_current;
   int acks_sent = 0;
   int coincidences = 0;
+  bit stray_armed = 1'b0;
+  ack_item_t stray_item;
   bit flit_this_cycle = 1'b0;
   logic [1:0] flit_epoch_this_cycle = '0;
 
@@ -290,6 +299,14 @@ module riu_tb;
   int trial_contended [$];
   int trial_offset [$];
   int trial_included [$];
+
+  // directory trials
+  int dir_trial_offset = 0;
+  int dir_trial_delta [TRIAL_COUNTERS];
+  bit dir_trial_matched = 1'b0;
+  bit dir_trial_target = 1'b0;
+  int dir_trials_run = 0;
+  int dir_trials_between = 0;
 
   // summary
   int flits_checked = 0;
@@ -473,6 +490,7 @@ module riu_tb;
     fence_pending = 1'b0;
     fence_offering = 1'b0;
     fence_joint = 1'b0;
+    fence_not_before = 0;
     reg_queue.delete();
     reg_active = 1'b0;
     link_buffer.delete();
@@ -615,6 +633,7 @@ module riu_tb;
     item.counted = counted;
     item.timed = timed;
     item.figure = figure;
+    item.held = 1'b0;
     ack_queue.push_back(item);
   endfunction
 
@@ -760,19 +779,25 @@ module riu_tb;
   endfunction
 
   // acknowledgments
-  function automatic void drive_ack();
-    if (!ack_offering && ack_queue.size() > 0 && !chance(gap_percent)) begin
-      ack_current = ack_queue.pop_front();
-      ack_offering = 1'b1;
-    end
+  function automatic void present_ack();
     ack_valid = ack_offering;
     ack_data = {next_random()};
     if (ack_offering) begin
       ack_data[1:0] = ack_current.epoch;
       ack_data[16:2] = 15'(ack_current.count);
     end
+  endfunction
+
+  function automatic void drive_ack();
+    if (!ack_offering && ack_queue.size() > 0 && !chance(gap_percent)) begin
+      ack_current = ack_queue.pop_front();
+      ack_offering = 1'b1;
+    end
+    present_ack();
     if (ack_offering && ack_ready) begin
       acks_sent++;
+      if (ack_current.held)
+        $display("acknowledgment held through reset taken %0d cycles after release", cycle - release_cycle);
       if (ack_current.counted) begin
         if (!acked_invalidations.exists(ack_current.seq))
           acked_invalidations[ack_current.seq] = 0;
@@ -823,7 +848,7 @@ module riu_tb;
     end
 
     // joint writes go with the fence, in one cycle that all of them are ready
-    if (fence_joint && !fence_offering && fence_ready
+    if (fence_joint && !fence_offering && fence_ready && cycle >= fence_not_before
         && (write_queue[0].size() == 0 || wr0_ready) && (write_queue[1].size() == 0 || wr1_ready)) begin
       for (int stream = 0; stream < 2; stream++)
         if (write_queue[stream].size() > 0)
@@ -858,7 +883,7 @@ module riu_tb;
   endfunction
 
   function automatic void drive_fence();
-    if (fence_pending && !fence_offering && !fence_joint && !chance(gap_percent))
+    if (fence_pending && !fence_offering && !fence_joint && cycle >= fence_not_before && !chance(gap_percent))
       fence_offering = 1'b1;
     fence_valid = fence_offering;
     fence_data = {next_random()};
@@ -884,6 +909,7 @@ module riu_tb;
       fence_pending = 1'b0;
       fence_offering = 1'b0;
       fence_joint = 1'b0;
+      fence_not_before = 0;
     end
   endfunction
 
@@ -946,10 +972,18 @@ module riu_tb;
         $display("reset for %0d cycles with %0d writes waiting, %0d fences open, %0d flits in the link",
                  reset_request, write_queue[0].size() + write_queue[1].size(), fence_order.size(), link_buffer.size());
         forget_traffic();
+        if (stray_armed) begin
+          ack_current = stray_item;
+          ack_offering = 1'b1;
+          stray_armed = 1'b0;
+          $display("acknowledgment of epoch %0d with count %0d held on the port through reset",
+                   stray_item.epoch, stray_item.count);
+        end
       end
 
       if (reset_active) begin
         drive_idle();
+        present_ack();
         if (reset_count >= RESET_GRACE) begin
           check_quiet_outputs("in reset");
           if (reg_ack)
@@ -1230,6 +1264,61 @@ module riu_tb;
                              slice_index, baseline, settled, writes));
   endtask
 
+  // A directory write requested at a chosen cycle against the writes, and perhaps a fence,
+  // that follow the record. The order that they took shows in LOGGED, MISSES and REPEATS.
+  task automatic directory_trial(logic [127:0] entry, int position);
+    int slice_index;
+    int members;
+    int start;
+    logic [45:0] value;
+    logic [31:0] command;
+    logic [15:0] address;
+    logic [31:0] counter_value;
+    logic [31:0] baseline [TRIAL_COUNTERS];
+
+    slice_index = int'(entry[97:96]);
+    dir_trial_offset = int'($signed(entry[111:104]));
+    members = int'(entry[119:112]);
+    value = entry[45:0];
+    command = {19'b0, 1'b1, 1'b0, entry[97:96], entry[98], entry[71:64]};
+    address = REG_LOGGED + 16'(16 * slice_index);
+
+    wait_until_idle("a directory trial");
+    wait_cycles(12);
+    for (int counter = 0; counter < TRIAL_COUNTERS; counter++) begin
+      read_register(address + 16'(4 * counter), counter_value);
+      baseline[counter] = counter_value;
+    end
+    reg_access(REG_DIR_ENTRY_LO, 1'b1, {2'b00, value[29:0]}, '0, '0, 1'b0);
+    reg_access(REG_DIR_ENTRY_HI, 1'b1, {16'b0, value[45:30]}, '0, '0, 1'b1);
+
+    // the first write, or the fence with its joint writes, is offered at start
+    start = cycle + 16;
+    for (int index = 0; index < members; index++) begin
+      logic [127:0] member;
+      write_item_t item;
+      member = case_records[position + index];
+      if (member[127:120] == OP_FENCE) begin
+        offer_fence(member);
+        fence_not_before = start;
+      end else begin
+        item = make_write(member);
+        item.not_before = start;
+        write_queue[int'(member[96])].push_back(item);
+      end
+    end
+    reg_access(REG_DIR_CMD, 1'b1, command, '0, '0, 1'b1, start + dir_trial_offset);
+    wait_fence_taken();
+    wait_until_idle("a directory trial");
+    wait_cycles(12);
+    for (int counter = 0; counter < TRIAL_COUNTERS; counter++) begin
+      read_register(address + 16'(4 * counter), counter_value);
+      dir_trial_delta[counter] = int'(counter_value - baseline[counter]);
+    end
+    dir_trial_matched = 1'b0;
+    dir_trial_target = 1'b0;
+  endtask
+
   task automatic log_latency_report();
     int worst [2];
     for (int mode = 0; mode < 2; mode++) begin
@@ -1422,6 +1511,21 @@ module riu_tb;
           end
         end
         OP_ACK_RAW: push_ack(-1, entry[97:96], int'(entry[95:64]), 1'b0, 1'b0, 1'b0);
+        OP_ACK_HOLD: begin
+          int seq;
+          seq = int'(entry[95:64]);
+          if (!held_acks.exists(seq) || held_acks[seq] == 0 || fence_epoch_of(seq) < 0)
+            fail_now($sformatf("fence %0d has no held acknowledgment to keep through reset", seq));
+          stray_item.epoch = 2'(fence_epoch_of(seq));
+          stray_item.count = held_acks[seq];
+          stray_item.seq = -1;
+          stray_item.counted = 1'b0;
+          stray_item.timed = 1'b0;
+          stray_item.figure = 1'b0;
+          stray_item.held = 1'b1;
+          stray_armed = 1'b1;
+          held_acks[seq] = 0;
+        end
         OP_ACK_OVER: begin
           int seq;
           seq = int'(entry[95:64]);
@@ -1462,6 +1566,37 @@ module riu_tb;
           position += entry[98] ? 2 : 1;
         end
         OP_LOGLAT_REPORT: log_latency_report();
+        OP_DIR_TRIAL: begin
+          directory_trial(entry, position);
+          position += int'(entry[119:112]);
+        end
+        OP_TRIAL_OUTCOME: begin
+          if (dir_trial_delta[0] == int'(entry[7:0]) && dir_trial_delta[1] == int'(entry[15:8])
+              && dir_trial_delta[2] == int'(entry[23:16])) begin
+            dir_trial_matched = 1'b1;
+            dir_trial_target = entry[96];
+          end
+          if (entry[97]) begin
+            string note;
+            note = dir_trial_target ? ", the load between the writes" : "";
+            $display("directory trial at offset %0d: LOGGED +%0d, MISSES +%0d, REPEATS +%0d%s", dir_trial_offset,
+                     dir_trial_delta[0], dir_trial_delta[1], dir_trial_delta[2], note);
+            if (!dir_trial_matched)
+              report_error($sformatf("directory trial at offset %0d: counters moved by %0d, %0d and %0d, which no order of its items gives",
+                                     dir_trial_offset, dir_trial_delta[0], dir_trial_delta[1], dir_trial_delta[2]));
+            if (entry[98])
+              dir_trials_run++;
+            if (dir_trial_target)
+              dir_trials_between++;
+          end
+        end
+        OP_TRIAL_REPORT: begin
+          $display("the load went between the two writes in %0d of %0d trials", dir_trials_between, dir_trials_run);
+          if (dir_trials_between == 0)
+            report_error("no trial put the load between the two writes of its page");
+          dir_trials_run = 0;
+          dir_trials_between = 0;
+        end
         OP_LOGRATE_BEGIN: begin
           wait_until_idle("the log rate phase");
           lograte_count = '{0, 0};
