@@ -158,6 +158,30 @@ give the paths, the cause and the fix.
      - 4,196 in the notched 265.2 x 300.2 die
      - `top_route.rst`_
 
+   * - 2026-12-23
+     - df67681
+     - ``riu_slice``, M5 supply pins 0.408 um wide
+     - GDS and sign-off (PASS)
+     - +70.0 (sign-off)
+     - 0
+     - +7.5 (sign-off)
+     - 1 edge, one track
+     - 0 (router and deck)
+     - 2,503 in 94.8 x 137.2
+     - `top_final.rst`_
+   * - 2026-12-23
+     - 9e6106b
+     - ``riu_top``, FIFO gates 35 ps ahead, one-column slice stacks, routed
+       slew stage
+     - GDS and sign-off (PASS)
+     - +23.9 (sign-off)
+     - 0
+     - +9.0 (sign-off)
+     - 3 edges, one track
+     - 0 (router and deck)
+     - 4,203 in the notched 265.2 x 300.2 die
+     - `top_final.rst`_
+
 .. _slice_fd48_scan.rst: slice_fd48_scan.rst
 .. _slice_place_fd40.rst: slice_place_fd40.rst
 .. _slice_place_fd48.rst: slice_place_fd48.rst
@@ -166,6 +190,11 @@ give the paths, the cause and the fix.
 .. _top_place.rst: top_place.rst
 .. _top_htree.rst: top_htree.rst
 .. _top_route.rst: top_route.rst
+.. _top_final.rst: top_final.rst
 
 The cell counts at first synthesis, and the choice of ``FILTER_DEPTH`` that
 follows from them, are in `cell_counts.rst <cell_counts.rst>`_.
+
+The RTL is frozen at commit 0f7e36a. Every run from 2026-12-23 on in this
+table is on that RTL, and a later change to ``rtl/`` needs a reason from a
+report, a review or a failing test.
