@@ -174,8 +174,9 @@ this table was written.
        supply pins.
      - the top's sign-off power and ir checks, run on the routed top with
        the slice's views: each slice counts with the 26.2 mW of its own run
-       (107.7 mW in all). The drop still exceeds the top's 2% (2.3% VDD,
-       2.9% VSS), which stays open in signoff/pending
+       (107.7 mW in all). With the slices' M5 supply pins widened to 0.408
+       um, the top drops 1.31% (VDD) and 1.68% (VSS) against its 2%
+       (``runs/top_final.rst``)
    * - R2-2
      - The flit port's starting credit count was not agreed with the link
        controller. Starting at zero and returning credits only for consumed

@@ -201,18 +201,21 @@ Results
      - result
    * - outline
      - notch a quarter of the width, about half the height
-     - about 296 um x 309 um, notch about 74 um x 139 um (estimate)
+     - 265.2 um x 300.2 um, notch 66.5 um x 140.4 um at the north-east
+       corner
    * - insertion delay at SS
      - 595 ps
-     - not yet measured
+     - 494.8 ps, flat across both levels
    * - skew across both levels
      - 100 ps
-     - not yet measured
+     - 60.2 ps, flat; 0.1 ps between the four slice taps
    * - static IR drop
      - 3% a rail
-     - not yet measured
+     - 1.31% VDD and 1.68% VSS in the top's grid, plus 0.12% inside a
+       slice
    * - power at SS
      -
-     - not yet measured
+     - 107.7 mW on the sign-off workload, of which 104.9 mW in the slices
 
-The results are filled in from runs/ as the runs exist.
+These figures are from the whole sign-off runs and ``make check-targets`` on
+the layout of commit 9e6106b (``runs/top_final.rst``).
