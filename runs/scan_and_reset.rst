@@ -8,7 +8,11 @@ netlists of both levels, and a four-state simulation of the RTL of
 a faulty copy, which must fail (``tests/checks.mk``). They were run on
 2026-12-23 on the RTL of commit 18079d2, the routed slice of
 `slice_route.rst <slice_route.rst>`_ and the routed top of
-`top_route.rst <top_route.rst>`_. Every target takes under 7 s.
+`top_route.rst <top_route.rst>`_. Every target takes under 7 s. The four
+checks were run again on the final layout of `top_final.rst
+<top_final.rst>`_ (commit 9e6106b, RTL of 0f7e36a) with the same results:
+14 and 82 chains shifted, longest 281 and 284 flops, every control output
+known from the fourth edge, and the floorplan check passed.
 
 .. list-table::
    :header-rows: 1
