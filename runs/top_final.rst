@@ -160,6 +160,18 @@ Excerpts are in `signoff_riu_slice.txt <signoff_riu_slice.txt>`_ and
     SIGNOFF PASS riu_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
     SIGNOFF PASS riu_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
+Rebuilt from a clean checkout
+-----------------------------
+
+``make signoff`` was then run in a fresh clone of commit 8296726 with an
+empty build folder and an empty HOME. It synthesized, laid out and signed
+off both levels and ran the project's own checks in 47 min 45 s: both levels
+ended in SIGNOFF PASS, their record checks matched ``runs/signoff.csv`` (19
+and 20 items), the five own checks passed, and the final DEFs of both levels
+were byte for byte those of this record. ``make handoff`` then wrote the
+hand-off views. The lock check was not applicable there, since the clone
+lies outside the project's usual place.
+
 Not run or not checked
 ----------------------
 
