@@ -1,7 +1,7 @@
 # riu_slice: the hardened slice partition (four placed copies in riu_top)
 kind = "block"
 kit = "asap7"
-cells = 48000                  # ceiling: twice the slice's estimate of 24,000 cells
+cells = 22600                  # ceiling: twice the slice's 11,300 cells at first synthesis, FILTER_DEPTH 48
 
 [limits]
 ir_drop_pct = 1.0              # the slice's share of the 3% per rail; the top holds the other 2%
@@ -27,3 +27,9 @@ name = ["core_clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.040]
+
+# the frozen slice outline, 94.8 x 137.1 um, sized for 54% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 12870
+max = 13130

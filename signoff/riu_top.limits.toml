@@ -106,3 +106,9 @@ max = 7
 [[goal]]
 figure = "bench_fence_latency" # most cycles from a fence's last acknowledgment to its completion, without contention
 max = 5
+
+# the frozen outline of the unit, 265.2 x 300.3 um with its north-east notch, around slices at 54% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 78840
+max = 80430
