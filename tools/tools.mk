@@ -33,10 +33,6 @@ equivalence = \
     --netlist '$(4)' --stages '$(5)' --liberty '$(strip $(6))' --work '$(7)' \
     --threads $(TOOL_THREADS) --tool $(EQUIV_TOOL) --reference-tool $(SYNTH_TOOL)
 
-# the slice's equivalence target under the name that CI calls
-.PHONY: eqcheck-slice
-eqcheck-slice: equivalence-slice
-
 # Simulation: compile and run at once in four states, or through Verilator
 SIM_RUN = $(SIM_TOOL) sim
 SIM_VERILATE = $(SIM_TOOL) verilate
