@@ -21,7 +21,7 @@ ci-function-slice:
 
 ci-layout:
 	@scripts/ci_step.sh $(CI_OUT) place_slice $(MAKE) --no-print-directory place-slice
-	@scripts/ci_step.sh $(CI_OUT) eqcheck_slice $(MAKE) --no-print-directory eqcheck-slice
+	@scripts/ci_step.sh $(CI_OUT) equivalence_slice $(MAKE) --no-print-directory equivalence-slice
 	@scripts/ci_step.sh $(CI_OUT) early_slice \
 	  signoff run signoff/riu_slice.toml --early $(BUILD)/riu_slice/place/riu_slice.def -j $(CI_JOBS) --out $(CI_OUT)/early_slice
 	@scripts/ci_step.sh $(CI_OUT) synth_top $(MAKE) --no-print-directory synth-top

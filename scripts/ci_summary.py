@@ -7,7 +7,7 @@ EXPECTED = [
     "function_top",
     "function_slice",
     "place_slice",
-    "eqcheck_slice",
+    "equivalence_slice",
     "early_slice",
     "synth_top",
     "early_top",
