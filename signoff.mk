@@ -2,6 +2,8 @@
 
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_JOBS ?= 8
+# --release for the release run, which applies the release bars
+SIGNOFF_FLAGS ?=
 HANDOFF := $(BUILD)/handoff
 
 .PHONY: signoff signoff-slice signoff-top signoff-checks handoff
@@ -18,11 +20,11 @@ signoff:
 
 signoff-slice: route-slice views-slice
 	@scripts/ci_step.sh $(SIGNOFF_OUT) riu_slice \
-	  signoff run signoff/riu_slice.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/riu_slice
+	  signoff run signoff/riu_slice.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/riu_slice
 
 signoff-top: gds-top
 	@scripts/ci_step.sh $(SIGNOFF_OUT) riu_top \
-	  signoff run signoff/riu_top.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/riu_top
+	  signoff run signoff/riu_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/riu_top
 
 signoff-checks:
 	@scripts/ci_step.sh $(SIGNOFF_OUT) scan_shift_slice $(MAKE) --no-print-directory scan-shift-slice
