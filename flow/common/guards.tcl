@@ -94,3 +94,41 @@ proc riu_check_supplies {args} {
   }
   puts "Supply check: every supply pin joined and every grid connected"
 }
+
+# No gcell edge over capacity before detailed routing
+# The router writes its congestion report only when some edge is over, so each report is removed first and
+# then written afresh. Incremental updates after repair leave more overflow than a full route does, so the nets
+# are routed again from scratch once before the flow is stopped.
+proc riu_overflow {report} {
+  if {![file exists $report]} {
+    return {0 0}
+  }
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set worst 0
+  foreach {match amount} [regexp -all -inline {congestion:(\d+)} $text] {
+    set worst [expr {max($worst, $amount)}]
+  }
+  set edges [regexp -all {violation type} $text]
+  if {$edges == 0 || $worst == 0} {
+    error "riu_overflow: $report names no edge and amount"
+  }
+  return [list $edges $worst]
+}
+
+proc riu_require_no_overflow {report final_report} {
+  file delete -force $report $final_report
+  global_route -start_incremental
+  global_route -end_incremental -congestion_report_file $report
+  lassign [riu_overflow $report] edges worst
+  if {$edges > 0} {
+    puts "global route: $edges gcell edges over capacity after repair, routing again"
+    global_route -congestion_iterations 50 -congestion_report_file $final_report
+    lassign [riu_overflow $final_report] edges worst
+  }
+  puts "global route: $edges gcell edges over capacity, by $worst tracks at most"
+  if {$edges > 0} {
+    error "global route: overflow left, see $final_report"
+  }
+}

@@ -15,7 +15,10 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 # 30% of the M5 tracks, where routing uses a tenth.
 add_pdn_stripe -grid core -layer M5 -width 0.408 -spacing 0.072 -pitch 2.976 -offset 1.5
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
+# The stacks from the rails land on M3 and M4 at every rail under each strap. As wide as the 0.408 um strap,
+# the landings closed the M3 tracks under it, and off the track grid each closed two M4 tracks where one
+# suffices, so global routing was left a track over beside a strap. One cut column on the grid keeps them small.
+add_pdn_connect -grid core -layers {M2 M5} -max_columns 1 -ongrid {M3 M4}
 
 # The SRAMs' supply pins are M4 bars across the whole macro. The core's M5
 # straps run over them and take a via at every crossing.
