@@ -33,13 +33,11 @@ signoff-checks:
 	@scripts/ci_step.sh $(SIGNOFF_OUT) check_targets $(MAKE) --no-print-directory check-targets
 	@scripts/ci_step.sh $(SIGNOFF_OUT) floorplan_check $(MAKE) --no-print-directory floorplan-check
 
-# Views for chip integration: the unit's GDS, netlist, parasitics and
-# constraints, and the slice's abstract and timing views
+# Views for chip integration: riu_top as a hard macro (flow/riu_top/handoff.mk), and the slice's views
+# The layout is brought up to date first; the views are then made from it afresh.
 handoff: gds-top views-slice
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/riu_top $(HANDOFF)/riu_slice $(HANDOFF)/constraints
-	cp $(TOP_FINAL)/riu_top.gds $(TOP_FINAL)/riu_top.v $(TOP_FINAL)/riu_top.def $(TOP_FINAL)/riu_top.spef $(HANDOFF)/riu_top/
-	cp $(SLICE_FINAL)/riu_slice.gds $(SLICE_VIEWS)/riu_slice.lef $(SLICE_VIEWS)/riu_slice.v \
-	  $(SLICE_VIEWS)/riu_slice_*.lib $(SLICE_VIEWS)/riu_slice_*.spef $(HANDOFF)/riu_slice/
-	cp constraints/*.sdc $(HANDOFF)/constraints/
-	cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > MANIFEST.sha256
+	rm -rf $(HANDOFF) $(HANDOFF_WORK)
+	$(MAKE) --no-print-directory handoff-views
 	@echo "handoff: views in $(HANDOFF)"
+
+include flow/riu_top/handoff.mk

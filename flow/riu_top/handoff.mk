@@ -1,0 +1,206 @@
+# Hand-off views of riu_top as a hard macro, with the slice's views beside them (included by signoff.mk)
+
+.PHONY: handoff-views check-views check-views-bad-input
+
+# Inputs: the built layout, views, flat timing and sign-off report, unless pointed elsewhere
+HANDOFF_TOP_FINAL ?= $(TOP_FINAL)
+HANDOFF_TOP_FLOORPLAN ?= $(TOP_FLOORPLAN)
+HANDOFF_SLICE_VIEWS ?= $(SLICE_VIEWS)
+HANDOFF_SLICE_GDS ?= $(SLICE_FINAL)/riu_slice.gds
+HANDOFF_FLAT ?= $(FLAT_OUT)
+HANDOFF_SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/riu_top/report.json
+HANDOFF_WORK ?= $(BUILD)/handoff_work
+
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES := func shift
+HANDOFF_TOP := $(HANDOFF)/riu_top
+HANDOFF_SLICE := $(HANDOFF)/riu_slice
+HANDOFF_REPORTS := $(HANDOFF)/reports
+HANDOFF_WORK_ABS = $(abspath $(HANDOFF_WORK))
+
+HANDOFF_INPUTS = $(addprefix $(HANDOFF_TOP_FINAL)/riu_top.,odb def v spef gds) $(HANDOFF_TOP_FLOORPLAN)/floorplan.mk \
+  $(HANDOFF_SLICE_VIEWS)/riu_slice.lef $(HANDOFF_SLICE_VIEWS)/riu_slice.v $(HANDOFF_SLICE_GDS) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SLICE_VIEWS)/riu_slice_$(corner).lib $(HANDOFF_SLICE_VIEWS)/riu_slice_$(corner).spef)
+
+# The layout's files are named here by content only, never as targets, so that nothing below can start
+# a layout stage.
+$(HANDOFF_WORK)/inputs.sha256: FORCE
+	@for input in $(HANDOFF_INPUTS); do \
+	  test -f $$input || { echo "handoff: $$input is missing"; exit 1; }; \
+	done
+	$(call stamp,$(HANDOFF_INPUTS),$(abspath $(HANDOFF_INPUTS)))
+
+# Sessions on the routed top, through the flow's make so that the platform's settings hold
+HANDOFF_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/riu_top/config.mk \
+  WORK_HOME=$(HANDOFF_WORK_ABS) RESULTS_DIR=$(HANDOFF_WORK_ABS)/results LOG_DIR=$(HANDOFF_WORK_ABS)/logs \
+  REPORTS_DIR=$(HANDOFF_WORK_ABS)/reports OBJECTS_DIR=$(HANDOFF_WORK_ABS)/objects RIU_TOP_REPORTS=$(HANDOFF_WORK_ABS)/reports \
+  RIU_FLOORPLAN_DIR=$(abspath $(HANDOFF_TOP_FLOORPLAN)) RIU_SLICE_VIEWS=$(abspath $(HANDOFF_SLICE_VIEWS)) \
+  NUM_CORES=$(RIU_THREADS) $(FLOW_TOOL_VARS)
+
+# Abstract and timing models
+# As for the slice, the models come from the flow SDC without the driving cell, one corner a session.
+HANDOFF_VIEW_SDC := $(HANDOFF_WORK)/sdc/$(notdir $(TOP_SDC))
+HANDOFF_VIEWS_RAW := $(HANDOFF_WORK)/views
+
+$(HANDOFF_VIEW_SDC): $(TOP_CONSTRAINTS)
+	rm -rf $(@D) && mkdir -p $(@D)
+	cp $(TOP_SDC) constraints/riu.clock.sdc $(@D)/
+	sed '/^set_driving_cell/d' constraints/riu_top.ports.sdc > $(@D)/riu_top.ports.sdc
+	! grep -n set_driving_cell $(@D)/*.sdc
+
+# M9 carries only the supply straps, which are the abstract's VDD and VSS pins, so its obstruction would
+# only hide the pins that the bumps land on. The Pad layer holds nothing of the unit.
+HANDOFF_BLOCKED_LAYERS := M1 M2 M3 M4 M5 M6 M7 M8
+HANDOFF_OPEN_LAYERS := M9 Pad
+
+$(HANDOFF_TOP)/riu_top.lef: $(HANDOFF_WORK)/inputs.sha256 $(HANDOFF_VIEW_SDC) scripts/top_views.tcl scripts/lef_outline.py
+	rm -rf $(HANDOFF_VIEWS_RAW) && mkdir -p $(HANDOFF_VIEWS_RAW) $(@D)
+	for corner in $(HANDOFF_CORNERS); do \
+	  $(HANDOFF_FLOW) run RUN_SCRIPT=$(abspath scripts/top_views.tcl) RUN_LOG_NAME_STEM=views_$$corner \
+	    RIU_VIEW_CORNER=$$corner RIU_VIEWS=$(abspath $(HANDOFF_VIEWS_RAW)) RIU_VIEW_SDC=$(abspath $(HANDOFF_VIEW_SDC)) \
+	    RIU_VIEW_ODB=$(abspath $(HANDOFF_TOP_FINAL))/riu_top.odb RIU_VIEW_SPEF=$(abspath $(HANDOFF_TOP_FINAL))/riu_top.spef \
+	    RIU_VIEW_SLICE_LIB=$(abspath $(HANDOFF_SLICE_VIEWS))/riu_slice_$$corner.lib RIU_VIEW_SRAM_LIB=$(RIU_SRAM_LIB) \
+	    > /dev/null || { tail -n 20 $(HANDOFF_WORK)/logs/views_$$corner.log; exit 1; }; \
+	  cp $(HANDOFF_VIEWS_RAW)/riu_top_$$corner.lib $(@D)/; \
+	done
+	$(PYTHON) scripts/lef_outline.py --lef $(HANDOFF_VIEWS_RAW)/riu_top.bbox.lef --def $(HANDOFF_TOP_FINAL)/riu_top.def \
+	  --open-layers $(HANDOFF_OPEN_LAYERS) --out $@
+
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/riu_top_$(corner).lib): $(HANDOFF_TOP)/riu_top.lef
+
+# Standalone constraints by mode and corner, then the routed top timed with each
+# Each is written in a session that sources the committed SDC, and timed again in a session that reads it.
+HANDOFF_SLACK := $(HANDOFF_WORK)/sdc_slack
+
+$(HANDOFF_REPORTS)/sdc_slack.rst: $(HANDOFF_WORK)/inputs.sha256 $(TOP_CONSTRAINTS) scripts/top_sdc.tcl scripts/sdc_slack_table.py
+	rm -rf $(HANDOFF_SLACK) $(HANDOFF_TOP)/sdc && mkdir -p $(HANDOFF_SLACK) $(HANDOFF_TOP)/sdc $(@D)
+	for mode in $(HANDOFF_MODES); do \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    for role in committed written; do \
+	      source=''; test $$role = written || source=$(abspath constraints)/riu_top.$$mode.sdc; \
+	      $(HANDOFF_FLOW) run RUN_SCRIPT=$(abspath scripts/top_sdc.tcl) RUN_LOG_NAME_STEM=sdc_$${mode}_$${corner}_$$role \
+	        RIU_SDC_MODE=$$mode RIU_SDC_CORNER=$$corner RIU_SDC_SOURCE=$$source \
+	        RIU_SDC_OUT=$(abspath $(HANDOFF_TOP))/sdc/riu_top.$$mode.$$corner.sdc \
+	        RIU_SDC_SLACK=$(abspath $(HANDOFF_SLACK))/$$mode.$$corner.$$role.tsv \
+	        RIU_SDC_ODB=$(abspath $(HANDOFF_TOP_FINAL))/riu_top.odb RIU_SDC_SPEF=$(abspath $(HANDOFF_TOP_FINAL))/riu_top.spef \
+	        RIU_SDC_SLICE_LIB=$(abspath $(HANDOFF_SLICE_VIEWS))/riu_slice_$$corner.lib RIU_SDC_SRAM_LIB=$(RIU_SRAM_LIB) \
+	        > /dev/null || { tail -n 20 $(HANDOFF_WORK)/logs/sdc_$${mode}_$${corner}_$$role.log; exit 1; }; \
+	    done; \
+	  done; \
+	done
+	! grep -n '^source\|at_mean_arrival\|reference_pin' $(HANDOFF_TOP)/sdc/*.sdc
+	$(PYTHON) scripts/sdc_slack_table.py --slack $(HANDOFF_SLACK) --report $(HANDOFF_SIGNOFF_REPORT) \
+	  --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) --out $@
+	cat $@
+
+# Copies: the top's layout files, the slice's views and budgets, the H-tree script
+$(HANDOFF_SLICE)/riu_slice_budgets.tsv: $(HANDOFF_WORK)/inputs.sha256 scripts/slice_budgets.py constraints/riu_slice.ports.sdc \
+  signoff/riu_slice.toml scripts/htree.tcl
+	mkdir -p $(HANDOFF_TOP) $(HANDOFF_SLICE) $(HANDOFF)/clock
+	cp scripts/htree.tcl $(HANDOFF)/clock/
+	cp $(addprefix $(HANDOFF_TOP_FINAL)/riu_top.,gds v def spef) $(HANDOFF_TOP)/
+	cp $(HANDOFF_SLICE_GDS) $(HANDOFF_SLICE_VIEWS)/riu_slice.lef $(HANDOFF_SLICE_VIEWS)/riu_slice.v $(HANDOFF_SLICE)/
+	cp $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SLICE_VIEWS)/riu_slice_$(corner).lib $(HANDOFF_SLICE_VIEWS)/riu_slice_$(corner).spef) \
+	  $(HANDOFF_SLICE)/
+	$(PYTHON) scripts/slice_budgets.py --sdc constraints/riu_slice.ports.sdc --config signoff/riu_slice.toml \
+	  --period func 1250 --period shift 10000 --out $@
+
+# Flat timing as last run. It is handed off only when it was run on the netlists and parasitics handed off here.
+HANDOFF_FLAT_MATCH = $(HANDOFF_TOP_FINAL)/riu_top.v $(HANDOFF_TOP_FINAL)/riu_top.spef $(HANDOFF_SLICE_VIEWS)/riu_slice.v \
+  $(HANDOFF_SLICE_VIEWS)/riu_slice_SS.spef $(HANDOFF_SLICE_VIEWS)/riu_slice_FF.spef
+
+$(HANDOFF)/flat_timing/inputs.sha256: $(HANDOFF_WORK)/inputs.sha256
+	@test -f $(HANDOFF_FLAT)/inputs.sha256 && ls $(HANDOFF_FLAT)/*/summary.tsv $(HANDOFF_FLAT)/*/paths.txt > /dev/null \
+	  || { echo "handoff: no flat timing in $(HANDOFF_FLAT); run make flat-timing"; exit 1; }
+	@for input in $(HANDOFF_FLAT_MATCH); do \
+	  grep -q "^$$(sha256sum < $$input | cut -d' ' -f1) " $(HANDOFF_FLAT)/inputs.sha256 \
+	    || { echo "handoff: the flat timing in $(HANDOFF_FLAT) was not run on $$input; run make flat-timing"; exit 1; }; \
+	done
+	rm -rf $(@D) && mkdir -p $(@D)
+	for session in $(HANDOFF_FLAT)/*/summary.tsv; do \
+	  mkdir -p $(@D)/$$(basename $$(dirname $$session)); \
+	  cp $$session $$(dirname $$session)/paths.txt $(@D)/$$(basename $$(dirname $$session))/; \
+	done
+	cp $(HANDOFF_FLAT)/inputs.sha256 $@
+
+# Check of the top's own views
+# The routed top is timed in the open timer from its netlist and SPEF, apart from the sessions that wrote the models.
+HANDOFF_ARCS := $(HANDOFF_WORK)/arcs
+HANDOFF_ARC_PORTS := wr0_data[0] fence_valid ack_valid reg_req flit_data[0] cmpl_valid
+HANDOFF_ARC_PORT_WORDS = $(foreach port,$(HANDOFF_ARC_PORTS),'$(port)')
+HANDOFF_STA ?= sta
+CHECK_VIEWS = $(PYTHON) scripts/check_views.py
+CHECK_VIEWS_LEF = --lef $(HANDOFF_TOP)/riu_top.lef --def $(HANDOFF_TOP_FINAL)/riu_top.def \
+  --blocked-layers $(HANDOFF_BLOCKED_LAYERS) --open-layers $(HANDOFF_OPEN_LAYERS)
+CHECK_VIEWS_LIBERTY = --lib $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF_TOP)/riu_top_$(corner).lib) \
+  --arcs $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF_ARCS)/$(corner).tsv) --ports $(HANDOFF_ARC_PORT_WORDS)
+
+$(HANDOFF_ARCS)/SS.tsv: $(HANDOFF_WORK)/inputs.sha256 scripts/port_arcs.tcl constraints/riu.clock.sdc
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(foreach corner,$(HANDOFF_CORNERS),\
+	  RIU_ARC_LIBS='$(strip $(call flat_libs,$(corner)) $(HANDOFF_SLICE_VIEWS)/riu_slice_$(corner).lib)' \
+	  RIU_ARC_NETLIST=$(HANDOFF_TOP_FINAL)/riu_top.v RIU_ARC_SPEF=$(HANDOFF_TOP_FINAL)/riu_top.spef \
+	  RIU_ARC_CLOCK_SDC=constraints/riu.clock.sdc RIU_ARC_LOAD=10 RIU_ARC_PORTS='$(HANDOFF_ARC_PORTS)' \
+	  RIU_ARC_OUT=$(@D)/$(corner).tsv $(HANDOFF_STA) -no_splash -exit scripts/port_arcs.tcl > $(@D)/$(corner).log 2>&1 \
+	  || { tail -n 20 $(@D)/$(corner).log; exit 1; };)
+
+$(HANDOFF_REPORTS)/check_views.txt: $(HANDOFF_TOP)/riu_top.lef $(HANDOFF_ARCS)/SS.tsv scripts/check_views.py
+	mkdir -p $(@D)
+	$(CHECK_VIEWS) $(CHECK_VIEWS_LEF) $(CHECK_VIEWS_LIBERTY) > $@.new || { cat $@.new; exit 1; }
+	mv $@.new $@
+	grep -c '^PASS' $@ | sed 's/$$/ view checks passed/'
+
+check-views: $(HANDOFF_REPORTS)/check_views.txt
+
+# The manifest comes last and lists every file with what it is.
+$(HANDOFF)/MANIFEST.tsv: $(HANDOFF_TOP)/riu_top.lef $(HANDOFF_REPORTS)/sdc_slack.rst $(HANDOFF_SLICE)/riu_slice_budgets.tsv \
+  $(HANDOFF)/flat_timing/inputs.sha256 $(HANDOFF_REPORTS)/check_views.txt scripts/handoff_manifest.py
+	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF)
+
+handoff-views: $(HANDOFF)/MANIFEST.tsv
+
+# Broken copies of the views, and of the inputs of the other checks, must each fail for the reason they were
+# made for.
+HANDOFF_BAD := $(BUILD)/check-views-bad-input
+
+# $(call expect_view_failure,NAME,PATTERN,COMMAND)
+define expect_view_failure
+	@if $(3) > $(HANDOFF_BAD)/$(1).log 2>&1; then \
+	  echo "check-views-bad-input: $(1) passed"; exit 1; \
+	fi
+	@grep -q '$(2)' $(HANDOFF_BAD)/$(1).log \
+	  || { echo "check-views-bad-input: $(1) failed for another reason"; cat $(HANDOFF_BAD)/$(1).log; exit 1; }
+	@echo "check-views-bad-input: $(1) rejected"
+
+endef
+
+check-views-bad-input: $(HANDOFF_REPORTS)/check_views.txt $(HANDOFF_REPORTS)/sdc_slack.rst
+	@rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)
+	awk '/^  PIN fence_valid$$/ { pin = 1 } pin && $$1 == "LAYER" { $$2 = ($$2 == "M4" ? "M3" : "M4") } \
+	  /^  END fence_valid$$/ { pin = 0 } { print }' $(HANDOFF_TOP)/riu_top.lef > $(HANDOFF_BAD)/pin_layer.lef
+	sed 's/^  SIZE .* BY /  SIZE 270.648 BY /' $(HANDOFF_TOP)/riu_top.lef > $(HANDOFF_BAD)/size.lef
+	awk '/pin\("fence_valid"\)/ { pin = 1 } pin && /setup_rising/ { setup = 1 } \
+	  setup && /values\(/ { sub(/values\("[-0-9.]+/, "values(\"900"); pin = 0; setup = 0 } { print }' \
+	  $(HANDOFF_TOP)/riu_top_SS.lib > $(HANDOFF_BAD)/riu_top_SS.lib
+	! cmp -s $(HANDOFF_TOP)/riu_top_SS.lib $(HANDOFF_BAD)/riu_top_SS.lib
+	$(call expect_view_failure,pin_layer,^FAIL pin layers: fence_valid,\
+	  $(CHECK_VIEWS) --only lef $(subst $(HANDOFF_TOP)/riu_top.lef,$(HANDOFF_BAD)/pin_layer.lef,$(CHECK_VIEWS_LEF)))
+	$(call expect_view_failure,size,^FAIL size LEF .270.648,\
+	  $(CHECK_VIEWS) --only lef $(subst $(HANDOFF_TOP)/riu_top.lef,$(HANDOFF_BAD)/size.lef,$(CHECK_VIEWS_LEF)))
+	$(call expect_view_failure,notch,^FAIL notch .* free on every layer: LVTN,\
+	  $(CHECK_VIEWS) --only lef $(subst $(HANDOFF_TOP)/riu_top.lef,$(HANDOFF_VIEWS_RAW)/riu_top.bbox.lef,$(CHECK_VIEWS_LEF)))
+	$(call expect_view_failure,setup_arc,^FAIL liberty SS fence_valid setup rise: view 900.00,\
+	  $(CHECK_VIEWS) --only liberty --lib SS=$(HANDOFF_BAD)/riu_top_SS.lib --arcs SS=$(HANDOFF_ARCS)/SS.tsv --ports $(HANDOFF_ARC_PORT_WORDS))
+	mkdir -p $(HANDOFF_BAD)/slack
+	cp $(HANDOFF_SLACK)/*.tsv $(HANDOFF_BAD)/slack/
+	awk -F'\t' -v OFS='\t' 'NR == 2 { $$8 = sprintf("%.4f", $$8 + 0.010) } { print }' \
+	  $(HANDOFF_SLACK)/func.SS.written.tsv > $(HANDOFF_BAD)/slack/func.SS.written.tsv
+	$(call expect_view_failure,optimistic_sdc,^FAIL func SS setup_outputs: written,\
+	  $(PYTHON) scripts/sdc_slack_table.py --slack $(HANDOFF_BAD)/slack --report $(HANDOFF_SIGNOFF_REPORT) --out $(HANDOFF_BAD)/sdc_slack.rst)
+	mkdir -p $(HANDOFF_BAD)/flat
+	cp -r $(HANDOFF_FLAT)/. $(HANDOFF_BAD)/flat/
+	sed -i '1s/^./x/' $(HANDOFF_BAD)/flat/inputs.sha256
+	$(call expect_view_failure,stale_flat_timing,^handoff: the flat timing in .* was not run on,\
+	  $(MAKE) --no-print-directory $(HANDOFF_BAD)/out/flat_timing/inputs.sha256 HANDOFF=$(HANDOFF_BAD)/out HANDOFF_FLAT=$(HANDOFF_BAD)/flat)
+	@echo "check-views-bad-input: every broken input was rejected for its own reason"
