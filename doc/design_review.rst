@@ -8,9 +8,14 @@ that they could show with a failing case. The plan was then fixed. Rows DR-1
 to DR-16 are that review's findings, and rows R2-1 to R2-3 come from a second
 reading of the fixed plan.
 
-Bench entries are ``+test=NAME`` runs of tb/riu_tb.sv. The two Murphi models
-are run by ``make model``. None of the tests or runs below had been run when
-this table was written.
+Bench entries are ``+test=NAME`` runs of tb/riu_tb.sv, named with the
+``CHECK`` label that the run prints as it starts the section. The sign-off
+command's bench check runs all of them, and in the sign-off of ``riu_top`` at
+commit 9e6106b every run passed (runs/signoff_riu_top.txt). A Murphi switch
+puts a fault back into one of the two models (model/findings.rst). ``make
+model`` checks both models as specified and ``make model-faults`` fails
+unless every switch gives its counterexample. Both were last run as
+model/README.rst records. A row that no test or run covers says so.
 
 .. list-table::
    :header-rows: 1
@@ -41,7 +46,8 @@ this table was written.
        and clears all entries at E4.
      - ``+test=filter``, ``CHECK same page in epochs e and e+4``, ``CHECK a
        page after four generation steps`` and ``CHECK one page across two
-       back-to-back generation steps``, and the slice pipeline model
+       back-to-back generation steps``. The pipeline model with the switches
+       ``FILTER_NOT_CLEARED`` and ``GENERATION_BITS: 1``
    * - DR-3
      - Page P is logged with sharers {1}. A directory load makes them {1, 5}.
        A second write to P in the same epoch matches the filter and is
@@ -51,7 +57,9 @@ this table was written.
        E4, as a fence marker does.
      - ``+test=filter``, ``CHECK a directory load that adds a sharer clears
        the filter``, ``CHECK a load between a missed write and a write of its
-       page`` and ``CHECK write, load and write of one page back to back``
+       page`` and ``CHECK write, load and write of one page back to back``.
+       The pipeline model with the switches ``DIR_WRITE_KEEPS_FILTER`` and
+       ``BYPASS_IGNORES_GENERATION``
    * - DR-4
      - The last flit of an epoch reaches the spine's FIFO and sets drain-done
        while ``flit_`` has no credits. With the count still zero, the fence
@@ -61,7 +69,7 @@ this table was written.
        register, in the cycle of its count update, or when a done marker is
        taken from the FIFO.
      - ``+test=fences``, ``CHECK last flit queued without credits holds the
-       fence``, and the message model
+       fence``. The message model with the switch ``DRAIN_DONE_ON_ENQUEUE``
    * - DR-5
      - 256 pages are logged with mask 0x0002, then a 257th with 0x0004. The
        invalidate-all carries only 0x0004, so GPU 1 keeps 256 stale pages.
@@ -69,7 +77,7 @@ this table was written.
      - The epoch's sharer union takes every write's mask from the first
        write on, and the invalidate-all carries the union.
      - ``+test=overflow``, ``CHECK 256 pages then a 257th with another
-       mask``
+       mask``. The pipeline model with the switch ``UNION_SKIPS_STORED``
    * - DR-6
      - A write that waits behind the other stream or a fence marker for its
        slice's slot takes 8 cycles to reach the write-set.
@@ -77,8 +85,11 @@ this table was written.
      - No design change. The 7-cycle bound is specified for writes that do
        not wait for the slot. The contended worst case is reported, not
        bounded.
-     - ``+test=workload``, ``CHECK log latency at the LOGGED counter``
-       (figure ``bench_log_latency``, contended worst case printed)
+     - ``+test=workload``, ``CHECK log latency at the LOGGED counter``, which
+       prints the uncontended figure ``log_latency`` and the contended worst
+       case ``log_latency_contended``. The sign-off goal on
+       ``bench_log_latency`` (at most 7, signoff/riu_top.limits.toml) fails a
+       run above the bound.
    * - DR-7
      - The unit is reset with acknowledgments outstanding. They arrive after
        the sweep and name an epoch that is now empty, so the 15-bit count
@@ -91,7 +102,8 @@ this table was written.
      - ``+test=reset``, ``CHECK reset in mid-traffic``, ``CHECK stray
        acknowledgments after reset set the error``, ``CHECK fences are
        correct after reset`` and ``CHECK stray acknowledgment held through
-       the sweep is dropped``
+       the sweep is dropped``. The message model with the switch
+       ``LATE_STRAY_ACK``
    * - DR-8
      - The E1 path to the far slices (skid register, 19-input XOR fold,
        grant, steering and about 230 um of wire) comes to 864 ps with derates
@@ -99,7 +111,10 @@ this table was written.
      - serious
      - The page hash moves ahead of the skid register into E0, which has
        about 0.7 ns after its input delay.
-     - placed top timing at SS (runs/), worst E1 paths listed
+     - Run records runs/top_place.rst (placed top at SS) and
+       runs/flat_timing.rst (routed unit, flat across both levels), which
+       list the worst E1 paths to the far slices. The sign-off slack check of
+       ``riu_top`` times the path up to the slice pins on every layout.
    * - DR-9
      - Counted from the clock port, the ``reg_`` output register, clocked at
        about 440 ps, misses its 650 ps output delay by 52 ps. ``cmpl_`` had
@@ -108,15 +123,21 @@ this table was written.
      - Port budgets count from the mean clock arrival at the registers, as
        the sign-off command does. ``cmpl_`` goes on the leg's south edge with
        its register beside the pins.
-     - top sign-off timing ports, both modes
+     - The sign-off checks ``sdc`` and ``slack`` of ``riu_top``, which hold
+       the SDC to the budgets of signoff/riu_top.limits.toml and time every
+       port path from the mean clock arrival, in both modes at SS, TT and FF
+       (runs/signoff_riu_top.txt). No test checks that ``cmpl_`` is on the
+       leg's south edge. scripts/floorplan_top.py places it there.
    * - DR-10
      - With one acknowledgment a cycle, each for one sharer, a flit with k
        sharers needs k cycles, so sustained flits drop to 1/k a cycle.
      - minor
      - The acknowledgment carries a count, subtracted in the same one-cycle
        update.
-     - ``+test=workload``, ``CHECK flit rate with four slices draining``
-       (multi-sharer masks, one flit a cycle)
+     - ``+test=workload``, ``CHECK flit rate with four slices draining``,
+       with masks of one to four sharers and acknowledgments that carry
+       counts. The sign-off goal on ``bench_flit_rate`` (at least 1.0,
+       signoff/riu_top.limits.toml) fails a lower rate.
    * - DR-11
      - The completion was to carry the 64-bit fence payload and an overflow
        flag in 64 bits.
@@ -133,7 +154,7 @@ this table was written.
      - FIFO depth and credits cover the loop plus one, six.
      - ``+test=workload``, ``CHECK one slice draining alone``, and
        ``+test=credits``, ``CHECK one slice fills its FIFO with flit credits
-       at zero``
+       at zero``. The message model with the switch ``FIFO_ONE_SHORT``
    * - DR-13
      - Retirement is in order, so a fence whose last acknowledgment came early
        waits for the fence ahead and completes after more than 5 cycles.
@@ -147,21 +168,29 @@ this table was written.
      - minor
      - Power and IR drop at SS in both limits files, with every SRAM counted
        active at 1.8 mW.
-     - sign-off power and ir at both levels
+     - The sign-off checks ``power`` and ``ir`` of both levels, at SS as
+       ``[power]`` sets in each limits file (runs/signoff_riu_slice.txt,
+       runs/signoff_riu_top.txt)
    * - DR-15
      - Three 42 um SRAMs with their halos need about 130 um, the whole
        planned slice height.
      - minor
      - The SRAM columns set the core height (at least 132 um), and the width
        follows from 54% utilization.
-     - floorplan check script scripts/check_floorplan.py
+     - ``make floorplan-check`` on the placed slice (utilization, SRAMs
+       flush with the core's edges, halos clear) and the slice flow's macro
+       guard, which stops the flow when an SRAM lies outside the core or
+       overlaps another. scripts/floorplan.py stops when a column does not
+       fit the core height.
    * - DR-16
      - With the rows mirrored about H/2, the spine channel straddles the
        notch's bottom edge and cannot run east into the leg.
      - minor
      - The notch's bottom edge is the spine channel's top edge, about 0.45 H
        below the top.
-     - floorplan check script scripts/check_floorplan.py
+     - No test. scripts/floorplan_top.py sets the notch's bottom edge at the
+       spine channel's top edge, and runs/top_place.rst records the outline
+       as built. ``make floorplan-check`` holds only the slice.
    * - R2-1
      - The top's IR-drop check had no figure for the slices' current: 24
        SRAMs at 1.8 mW (43.2 mW, about 69 mA at 0.63 V) plus the slices'
@@ -172,11 +201,10 @@ this table was written.
      - No figure is added to the locked limits. The sign-off command counts
        each hardened block at the power of its own sign-off run, drawn at its
        supply pins.
-     - the top's sign-off power and ir checks, run on the routed top with
-       the slice's views: each slice counts with the 26.2 mW of its own run
-       (107.7 mW in all). With the slices' M5 supply pins widened to 0.408
-       um, the top drops 1.31% (VDD) and 1.68% (VSS) against its 2%
-       (``runs/top_final.rst``)
+     - The sign-off checks ``power`` and ``ir`` of ``riu_top``, in which
+       each slice counts with the power of its own sign-off run
+       (runs/signoff_riu_top.txt). The drop's cause and the fix that brought
+       it within 2% are in runs/top_final.rst.
    * - R2-2
      - The flit port's starting credit count was not agreed with the link
        controller. Starting at zero and returning credits only for consumed
@@ -193,7 +221,9 @@ this table was written.
        unit stops after 8 flits), ``+test=reset``, ``CHECK the flit credits
        are eight again after reset``. In every run the link model has 8
        buffers, returns a credit only for a consumed flit and fails a flit
-       that finds them full.
+       that finds them full. The message model with the switches
+       ``LINK_CREDITS: CREDIT_ON_RECEIPT`` and ``LINK_CREDITS:
+       CREDIT_ADVERTISED``
    * - R2-3
      - The plan gave the slice four credits, while the merge FIFO needs at
        least six for the five-cycle loop. A slice draining alone then sends
@@ -204,7 +234,8 @@ this table was written.
        and the FIFO depth.
      - ``+test=workload``, ``CHECK one slice draining alone`` (one flit a
        cycle), and ``+test=credits``, ``CHECK one slice fills its FIFO with
-       flit credits at zero`` (the FIFO holds all six)
+       flit credits at zero`` (the FIFO holds all six). The message model
+       with the switch ``FIFO_ONE_SHORT``
 
 The readers also checked and found sound the 6-cycle uncontended write path
 with the SRAM's registered read, the open write-set and the drain never
@@ -238,4 +269,4 @@ visible effect at the ports, so it is listed here and not changed.
        nothing is visible at the ports. A link controller that counts its
        own acknowledgments across a reset would see one more taken than the
        unit shows.
-     - not tested; ``+test=reset`` checks only the ports
+     - No test. ``+test=reset`` sees only the ports.
