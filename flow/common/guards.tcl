@@ -117,18 +117,18 @@ proc riu_overflow {report} {
   return [list $edges $worst]
 }
 
-proc riu_require_no_overflow {report final_report} {
+proc riu_require_no_overflow {report final_report {allowed 0}} {
   file delete -force $report $final_report
   global_route -start_incremental
   global_route -end_incremental -congestion_report_file $report
   lassign [riu_overflow $report] edges worst
-  if {$edges > 0} {
+  if {$edges > $allowed || $worst > 1} {
     puts "global route: $edges gcell edges over capacity after repair, routing again"
     global_route -congestion_iterations 50 -congestion_report_file $final_report
     lassign [riu_overflow $final_report] edges worst
   }
   puts "global route: $edges gcell edges over capacity, by $worst tracks at most"
-  if {$edges > 0} {
+  if {$edges > $allowed || ($edges > 0 && $worst > 1)} {
     error "global route: overflow left, see $final_report"
   }
 }

@@ -11,7 +11,11 @@ define_pdn_grid -name top -voltage_domains CORE -pins M9 -starts_with POWER
 # spine rails and their M5 straps
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.7
+# The spine draws a few mW, and each strap pair takes landings on M2 to M4 at every rail and on M6 at every M8
+# strap, across the channel's east-west buses. Global routing ended over capacity only beside straps, and most
+# at the pair at x = 199.3 um, where all of the channel's traffic turns into the leg. So the pairs stand 21.6 um
+# apart, with none between x = 189 and 210 um.
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 21.6 -offset 13.5
 
 # top mesh
 # Sign-off draws each slice's current from the middle of its M5 supply pins, which are 0.408 um wide (1.1 ohm a
@@ -27,7 +31,8 @@ add_pdn_stripe -grid top -layer M8 -width 1.4 -spacing 1.1 -pitch 5 -offset 2.42
 add_pdn_stripe -grid top -layer M9 -width 3.6 -spacing 1.4 -pitch 10 -offset 2.84
 
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M5}
+# On the track grid, each landing on M3 and M4 closes one track where it would close two.
+add_pdn_connect -grid top -layers {M2 M5} -ongrid {M3 M4}
 
 # The M5 to M8 stacks cross the M6 and M7 tracks that carry the slice buses and the clock tree, so they stay
 # small. With M8 straps every 2.5 um the spine's stacks stand that close along each of its M5 straps, and at two

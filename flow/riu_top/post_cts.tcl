@@ -96,6 +96,16 @@ source $::env(RIU_SCRIPTS)/scan_reorder.tcl
 set ::clock_tree_built 1
 read_sdc $::env(RIU_SDC)
 estimate_parasitics -placement
+
+# Hold delay put on a port's own net, ahead of its input buffer, slows every path from that port. On the write
+# streams it took 213 ps at SS off the long paths through the ingress hash, which had 94 ps of hold to spare at
+# FF, to pad the short ones. The port nets are left as they are, so that hold repair buffers the short paths'
+# loads behind the input buffer instead.
+foreach port [all_inputs] {
+  if {[get_full_name $port] ne "core_clk"} {
+    set_dont_touch [get_nets -of_objects $port]
+  }
+}
 repair_timing_helper
 detailed_placement
 estimate_parasitics -placement
