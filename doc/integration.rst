@@ -308,13 +308,229 @@ are on the leg's south edge. Shift runs at 100 MHz on ``core_clk`` with
 Views
 -----
 
-The unit is handed over with its LEF abstract, Liberty views at SS, TT and
-FF, the netlist, SPEF, the GDS with the slices merged, and a standalone SDC
-for each mode (``func`` and ``shift``). The slice's own views come with it,
-together with the slice port budgets, the H-tree script, the flat timing
-report across both levels and a manifest of checksums. This section will be
-completed with file names and contents from the hand-off target
-(``make handoff``).
+``make handoff`` brings the layout of both levels up to date and writes the
+hand-off folder ``build/handoff``. ``make handoff-views`` writes the same
+folder from the layout as it stands and starts no layout stage. The recipes
+are in ``flow/riu_top/handoff.mk``. Every file is listed in
+``MANIFEST.tsv`` with its sha256 and what it is.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``riu_top/riu_top.lef``
+     - abstract of the unit as one block
+   * - ``riu_top/riu_top_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - timing models, one corner each
+   * - ``riu_top/riu_top.gds``, ``.def``, ``.v``, ``.spef``
+     - routed layout with the slices merged in, netlist, parasitics
+   * - ``riu_top/sdc/riu_top.MODE.CORNER.sdc``
+     - standalone constraints for ``func`` and ``shift`` at each corner
+   * - ``riu_slice/``
+     - the slice's LEF, Liberty and SPEF for each corner, netlist, GDS, and
+       ``riu_slice_budgets.tsv``
+   * - ``clock/htree.tcl``
+     - the script that builds the top's H-tree
+   * - ``flat_timing/``
+     - ``summary.tsv`` and ``paths.txt`` of each flat timing session, and
+       the files they were run on
+   * - ``reports/``
+     - ``check_views.txt`` and ``sdc_slack.rst``, described below
+
+Abstract
+~~~~~~~~
+
+LEF has no notched outline, so ``SIZE`` is the bounding box (265.248 x
+300.24 um) and the notch is described by leaving it empty. No obstruction
+and no pin lies in the notch, on any layer. The ASAP7 technology LEF
+defines no ``OVERLAP`` layer, so the outline cannot be given as an overlap
+shape either. To place the link controller in the notch, allow its box to
+overlap the unit's bounding box there.
+
+The abstract is written by ``write_abstract_lef -bloat_occupied_layers``
+on the final database. That blocks each layer in use over the whole
+bounding box, the notch included, and the tool's other modes block the notch
+as well. ``scripts/lef_outline.py`` then cuts every obstruction to the DIEAREA
+polygon of the routed DEF. M1 to M8 are blocked over the whole outline. M8
+holds the lower straps of the grid and the signal routing ends at M7, so
+chip wiring must stay off both.
+
+On M9 the only metal of the unit is its supply straps, 3.6 um wide, 26
+for VDD and 26 for VSS alternating at a 5 um pitch. They are the ``VDD`` and
+``VSS`` pins of the abstract, exactly as they stand in the routed DEF, and M9
+carries no obstruction. An obstruction there would only cover the pins on
+which the bumps land. The Pad layer holds nothing of the unit and is left
+open too. Signal pins are on M4 to M7, as listed under Pins.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each Liberty model is written by ``write_timing_model`` in a session of its
+own with only that corner's libraries loaded, because with several corners
+loaded every model takes the slow corner's clock-to-output. The slice's model
+of the same corner stands for the four slices. The session reads the flow
+SDC with ``scan_en`` free, so the model holds the scan ports' arcs as well as
+the functional ones, as the slice's does. The ``set_driving_cell`` lines are
+left out, because the model would count the driving cell into every arc, and
+the clock's source latency is set to 0, so every arc counts from the
+``core_clk`` pin.
+
+Three things about the models must be known to read them right:
+
+- The clock-to-output arcs are written without on-chip variation, while the
+  setup and hold arcs include the 5% derates. The integrator's timing must
+  therefore apply the specification's 5% cell-delay derate to the ``riu_top``
+  instance, as the top's own SDC does to the slices. A cell derate in
+  OpenSTA does not touch timing checks, so the setup and hold arcs are not
+  derated twice. At SS, ``cmpl_valid`` has a late clock-to-output of 731 ps
+  in the table and 767 ps on the routed top.
+- Clock uncertainty is not in the model. It belongs to the integrator's
+  constraints.
+- The clock must be propagated. With an ideal clock, OpenSTA takes the
+  model's own clock tree delay (340 to 459 ps at SS) out of every arc.
+- An output pin's capacitance is the wire from the unit's driver to its pin,
+  and the output tables are read at that wire plus the outside load. A load
+  of 10 fF on ``cmpl_valid`` is read at 18.2 fF.
+
+The ASAP7 extraction rules have one corner, so ``riu_top.spef`` from the
+final report serves all three corners and no SPEF is extracted again.
+
+Standalone constraints
+~~~~~~~~~~~~~~~~~~~~~~
+
+The committed constraints source the sign-off command's SDC procedures and
+time every port from the clock pin of the register nearest the mean clock
+arrival (``at_mean_arrival``). The hand-off SDCs are written by
+``scripts/top_sdc.tcl``, which loads the routed top with one corner, sources
+the mode's committed SDC and writes back the constraints as applied. No
+register is named in them. The clock is ideal at the ``core_clk`` port, and the
+reference register's clock arrival is added to every port delay as a
+number. An input's ``-max`` delay gets that register's late arrival and its
+``-min`` delay the early one. An output's ``-max`` delay gets the early
+arrival and its ``-min`` delay the late one, which is how the timer reads a
+reference pin. At SS in ``func``, for example, the write streams' 500 ps
+budget becomes ``set_input_delay 956.357 -max`` (late arrival 456.36 ps) and
+``-min 389.671`` (early arrival 389.67 ps). The mean over the registers,
+423.01 ps, would have moved every port by half that spread. Each file states
+the reference register and its arrivals in its header, and none sources
+another file.
+
+The arrivals differ between corners, so each mode has one file a corner. The
+files are for timing the routed netlist of the unit on its own. With the
+timing models, the integrator's own port timing takes their place.
+
+Every file was timed again on the routed top in a session of its own and
+compared with the committed SDC on the same layout and SPEF, and with the
+sign-off figures in ``build/signoff/riu_top/report.json``. Register paths,
+input paths and hold agree with the committed SDC to 0.1 ps. An output path
+loses the reconvergence credit that it earns against a reference pin, so its
+slack reads up to 8.8 ps worse (5.78 ps on ``reg_rdata[25]`` at SS). The
+difference errs to the safe side, and ``scripts/sdc_slack_table.py`` fails if
+a written file ever reads more slack than the committed one. Slack in ns,
+from the hand-off run on the layout of commit 9e6106b (``riu_top.def``
+sha256 29b13940). The views have not yet been written from the layout of
+4f7030c:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup, sign-off
+     - setup, written SDC
+     - hold, sign-off
+     - hold, written SDC
+   * - func, SS
+     - 0.0239
+     - 0.0176
+     - 0.0298
+     - 0.0305
+   * - func, TT
+     - 0.2321
+     - 0.2037
+     - 0.0174
+     - 0.0179
+   * - func, FF
+     - 0.3027
+     - 0.2715
+     - 0.0090
+     - 0.0079
+   * - shift, SS
+     - 0.5577
+     - 0.5583
+     - 0.0298
+     - 0.0305
+   * - shift, TT
+     - 0.5823
+     - 0.5831
+     - 0.0174
+     - 0.0179
+   * - shift, FF
+     - 0.5940
+     - 0.5945
+     - 0.0090
+     - 0.0079
+
+Sign-off extracts the parasitics again, and its SPEF is not the final one.
+With sign-off's SPEF in place of the final one, the committed SDC gives
+0.0236 ns of setup and 0.0298 ns of hold at SS in ``func``, which is within
+0.3 ps of sign-off's figures. At TT and FF in ``func``, the worst setup path
+here is from ``u_slice0/scan_out[2]`` to the ``scan_out[2]`` port
+(0.1989 ns at TT with sign-off's SPEF), 33 ps below the sign-off figure.
+Sign-off's worst path at those corners was not looked up, so that difference
+is not explained.
+
+Slice budgets
+~~~~~~~~~~~~~
+
+``riu_slice_budgets.tsv`` lists each slice interface with its ports and its
+input and output delays in ns, ``-max`` and ``-min``, for both modes, all
+counted from the mean clock arrival at the slice's registers. The values are
+those of ``constraints/riu_slice.ports.sdc``, evaluated by
+``scripts/slice_budgets.py``. Beside them stand the bars of the slice's
+sign-off configuration that each delay had to meet. In ``func``, inputs have
+0.900 ns and outputs 0.850 ns, outputs must hold for 0.035 ns after the
+slice's register mean (``-min -0.035``), and the scan ports have 0.950 ns.
+
+Flat timing
+~~~~~~~~~~~
+
+The flat timing report is copied as ``make flat-timing`` last wrote it, and
+``make handoff`` does not run it. The copy fails unless that run used the
+netlists and SPEF files handed off here, so a report of an older layout is
+never handed over.
+
+Checks of the views
+~~~~~~~~~~~~~~~~~~~
+
+``make check-views`` runs ``scripts/check_views.py``, and the hand-off
+fails unless it passes. The abstract is compared with the routed DEF in
+size, pin names, each pin's layers and shapes, the empty notch, the blocked
+layers M1 to M8, and the open M9, whose every supply wire must lie within
+the pins. For the models, OpenSTA times the routed top from its netlist and
+SPEF at each corner (``scripts/port_arcs.tcl``). The ports are at zero delay
+from an ideal clock edge, with no driving cell, 10 fF on the outputs and no
+uncertainty. The setup and hold arcs of ``wr0_data[0]``, ``fence_valid``,
+``ack_valid`` and ``reg_req``, and the late and early clock-to-output of
+``flit_data[0]`` and ``cmpl_valid``, each for a rising and a falling port,
+must match the model's tables within 5 ps. The tables are read at zero slew
+and at the load described above. A faithful model lands within about a
+picosecond, the error of reading between two table points, and 5 ps stays
+under the 8 ps hold uncertainty. 5% of a 700 ps clock-to-output arc would
+have let 35 ps through. In the hand-off run, all 90 items passed, and the
+largest difference was 0.46 ps.
+
+``make check-views-bad-input`` runs the checks on broken copies, and each must fail for
+its own reason. The copies are a LEF with ``fence_valid`` moved from M6 to
+M4, a LEF 5.4 um wider, the tool's own abstract with the notch blocked, an SS
+model whose ``fence_valid`` setup is 900 ps, a written SDC that reads 10 ps
+more output slack than the committed one, and flat timing of another netlist.
+All six were rejected.
+
+Not checked: the via shapes on M9 (only the straps' wires are compared with
+the pins), the model's arcs at ports other than the six above, its leakage and
+area, and the abstract in any reader but OpenROAD's. The GDS, DEF, netlist and
+SPEF are copied as signed off.
 
 Results
 -------
