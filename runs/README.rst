@@ -181,6 +181,29 @@ give the paths, the cause and the fix.
      - 0 (router and deck)
      - 4,203 in the notched 265.2 x 300.2 die
      - `top_final.rst`_
+   * - 2026-12-23
+     - d89f075
+     - ``riu_slice``, rail stacks of one cut column on the track grid
+     - GDS and sign-off (PASS)
+     - +64.4 (sign-off)
+     - 0
+     - +11.1 (sign-off)
+     - none
+     - 0 (router and deck)
+     - 2,510 in 94.8 x 137.2
+     - `top_closure.rst`_
+   * - 2026-12-23
+     - 4f7030c
+     - ``riu_top``, hold repair off the input ports, spine straps 21.6 um
+       apart, on-grid landings
+     - GDS and release sign-off (FAIL: DRC M4.W.3, record)
+     - +56.3 (sign-off)
+     - 0
+     - +10.6 (sign-off)
+     - 1 edge, one track
+     - 0 router, 3,307 deck markers
+     - 4,290 in the notched 265.2 x 300.2 die
+     - `top_closure.rst`_
 
 .. _slice_fd48_scan.rst: slice_fd48_scan.rst
 .. _slice_place_fd40.rst: slice_place_fd40.rst
@@ -191,6 +214,7 @@ give the paths, the cause and the fix.
 .. _top_htree.rst: top_htree.rst
 .. _top_route.rst: top_route.rst
 .. _top_final.rst: top_final.rst
+.. _top_closure.rst: top_closure.rst
 
 The cell counts at first synthesis, and the choice of ``FILTER_DEPTH`` that
 follows from them, are in `cell_counts.rst <cell_counts.rst>`_.

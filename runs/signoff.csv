@@ -4,18 +4,18 @@ riu_slice,bench_flit_rate,1
 riu_slice,bench_log_latency,6
 riu_slice,bench_log_latency_contended,7
 riu_slice,bench_log_rate,1
-riu_slice,cell_area_um2,2502.79
+riu_slice,cell_area_um2,2510.05
 riu_slice,core_area_um2,12015.4
 riu_slice,die_area_um2,12998.7
 riu_slice,excepted_endpoints,0
 riu_slice,exceptions,2
-riu_slice,hold_slack_ns,0.007471
+riu_slice,hold_slack_ns,0.011096
 riu_slice,period_ns,1.25
-riu_slice,power_mw,26.2213
-riu_slice,setup_slack_ns,0.070045
+riu_slice,power_mw,26.2137
+riu_slice,setup_slack_ns,0.064386
 riu_slice,synth_cells,11255
 riu_slice,timed_endpoints,17320
-riu_slice,wire_length_um,94988.2
+riu_slice,wire_length_um,94142.4
 riu_top,bench_fence_latency,3
 riu_top,bench_flit_rate,1
 riu_top,bench_log_latency,6

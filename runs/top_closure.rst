@@ -1,0 +1,245 @@
+Closure: global-route overflow, the thinnest flat path and slice input hold
+==========================================================================
+
+This record starts from the layout of commit 9e6106b (``top_final.rst``),
+on the RTL frozen at 0f7e36a. Layout runs were made on 2026-12-23 at four
+threads for the flow (eight for the slice's late stages) and six to eight
+for sign-off. The final layout is that of commit 4f7030c.
+
+Slice overflow
+--------------
+
+The slice's global route ended with one edge one track over, on M4 at
+x = 57.0 um, y = 79.2 um, where the gcell edge had a capacity of two
+tracks::
+
+    violation type: Vertical congestion
+        srcs: net:_03535_ net:_08661_ net:net469
+        comment: capacity:2 usage:3 congestion:1
+        bbox = (57.0000, 79.2300) - (57.5700, 79.8000) on Layer -
+
+The edge lies under the VDD strap at x = 57.50 to 57.91 um. The stacks from
+the rails to the 0.408 um M5 straps landed on M3 and M4 at every rail, as
+wide as the strap. On M3 the landings closed every track under the strap,
+and on M4 they stood off the track grid, so each closed two tracks. With the
+landings on the track grid alone, the overflow moved to M3 beside the same
+strap (capacity one track at x = 57.0 um, y = 39.9 um). With one cut column
+on the grid (``flow/riu_slice/pdn.tcl``), M3 has 293,895 gcell tracks
+instead of 243,029 and the global route ends with no edge over capacity.
+The slice's drop rose from 0.12% to 0.23%, against its 1%.
+
+The slice's guard (``riu_require_no_overflow`` in
+``flow/common/guards.tcl``) now stops the flow on any edge over capacity. It
+stopped the first of the two runs above on its one edge.
+
+Top overflow
+------------
+
+On 9e6106b the top's global route left three edges one track over, at
+x = 144.8, 198.9 and 198.4 um in the spine channel, each beside a spine M5
+strap pair, and the guard let up to ten through. To find the cause, the
+router's gcell usage was read on the horizontal layers after a global route
+of the new floorplan. In the channel, M2, M4 and M6 together used 31 to 35
+of their 35 or 36 tracks a gcell from x = 80 um to the leg. Over the slices,
+away from the channel, M2 and M4 are closed by the slices and M6 used none
+to three of its eight or nine tracks. Of the nets, 925 cross the channel's
+mouth between x = 190 and 200 um, 630 of them slice outputs on their way to
+the merge FIFO in the leg.
+
+The strap pairs were moved to a pitch of 21.6 um, with none between x = 189
+and 210 um, where the channel's traffic turns into the leg, and their rail
+stacks land on the track grid. The table lists every change tried. Each row
+is a whole run from the floorplan, or a global route from the same clock
+tree database where marked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - edges over after repair
+     - after a full route again
+   * - 9e6106b as it was
+     - 3
+     - not run (guard allowed 10)
+   * - strap pairs 21.6 um apart, one at the mouth (x = 199.3 um)
+     - 50
+     - 33
+   * - strap pairs 21.6 um apart, none at the mouth, landings on the track grid (kept)
+     - 1
+     - 5
+   * - the same, and the M5 to M8 stacks on the track grid
+     - 3
+     - 9
+   * - the same, and one cut in the slices' stacks
+     - 7
+     - 7
+   * - placement density 0.45 (from 0.55)
+     - 2
+     - 4
+   * - placement density 0.40
+     - 1
+     - 1
+   * - partial placement blockage (20%) over the last 14 um of the channel
+     - 63
+     - 1
+   * - soft placement blockage there
+     - the clock tree step stopped
+     -
+   * - no M2 rails in the spine, M1 rails stacked to M5
+     - 3
+     - 9
+   * - global-route reserve on M2 and M3 of 20% (from 25%), same clock tree
+     - 6
+     - 2
+   * - reserve on M4 to M7 of 5% (from 10%), same clock tree
+     - 20
+     - 1
+   * - 150 rounds for the second route, same clock tree
+     - 1
+     - 5
+   * - no priority for critical nets in the second route, same clock tree
+     - 1
+     - 1
+   * - no reserve on M6 and M7 over the slices, same clock tree
+     - 348
+     - 222
+   * - channel one row step taller (22.68 um, die 265.2 x 302.4 um)
+     - 31
+     - 34
+   * - FIFO entries of ``u_slice2`` and ``u_slice3`` in the leg's lower half
+     - 2,664
+     - 2,546
+
+None reached zero. The taller channel, which the outline's goal would have
+allowed, moved the crowding to the notch's corner, and the fenced FIFO
+entries crowded their region's edge. What limits the top is the traffic
+through the channel's mouth, where 925 nets meet a channel whose horizontal
+tracks are all but full. A floorplan that takes the lower slices' flit buses
+to the leg over ``u_slice3`` with their FIFO entries spread along the leg,
+or a leg that meets the channel over more of its height, would be the next
+thing to try.
+
+The top's guard therefore still lets a few edges through: at most three, by
+one track each, and it routes again from scratch only when more are left.
+The final layout's global route ends with one edge one track over, and
+detailed routing ends with no violation. This item is open.
+
+The thinnest flat path
+----------------------
+
+Flat timing on 9e6106b gave +3.95 ps at SS on ``wr0_data[17]`` to
+``u_ingress.slot_slice[5]``, against +23.9 ps in the top's own sign-off.
+The flat run counts the port budget from the mean of both levels, whose
+reference register is clocked 20 ps after the top's own at SS. The path::
+
+    970.1 v input external delay   (470.1 ps reference + 500 ps budget)
+     41.2 hold4937/Y (BUFx4)  ... six hold buffers ...  30.2 hold6953/Y (BUFx2)  1185.4
+     45.4 input223/Y (BUFx2)                                                    1230.8
+     78.6 _22506_/SN (FAx1)  65.9 _22508_/Y (XOR2x2)  62.7 _22513_/SN (FAx1)     1437.9
+     43.5 rebuffer2661  37.6 hold7977  57.0 _22519_/Y (OA33x2)  15.8 INVx1      1591.9
+    415.5 capture clock at the ingress register, -40.0 uncertainty, -29.7 setup  1595.8
+
+Six hold buffers, 213 ps at SS, stood on the port's own net ahead of the
+input buffer, so they slowed every path from the port, the long ones through
+the ingress hash too. Those paths had 94 ps of hold to spare at FF in flat
+timing and 75 ps in the top's own. Hold repair had put them there because
+the short paths to ``slot_page`` wanted delay, and the port's net, with one
+load, was the first place that all of them shared.
+
+Three causes were weighed: the wire from the west pins and the input buffer
+(46 ps together), the hash depth (207 ps over three gates, which the RTL
+would have to change) and the ingress registers' clock arrival, 55 ps before
+the flat reference. The hold buffers were the largest share, and the fix was
+to keep hold repair off the input ports' nets (``set_dont_touch`` in
+``flow/riu_top/post_cts.tcl``), so that it buffers behind the input buffer.
+Repair still put most of a chain behind the buffer, before the first fanout,
+but the worst flat path now has +40.9 ps, on ``wr0_data[37]``. Every flat
+figure below is from ``make check-targets`` on the layout of 4f7030c:
+
+.. list-table::
+   :header-rows: 1
+
+   * - flat timing
+     - 9e6106b
+     - 4f7030c
+   * - setup at SS, functional
+     - +3.95 ps (``wr0_data[17]``)
+     - +40.9 ps (``wr0_data[37]``)
+   * - hold at FF, functional
+     - +18.2 ps
+     - +16.7 ps (in ``u_slice0``, to an SRAM)
+   * - setup at SS, shift mode
+     - not recorded
+     - +83.7 ps (scan), +515.4 ps (functional)
+
+Hold at the slice inputs
+------------------------
+
+The slice signs off with little hold at FF on its inputs, and flat timing
+reads hold 4 to 6 ps worse inside a block than alone. The least flat hold
+margin at FF through each placement's inputs, from ``make check-targets``
+(``build/flat_timing/riu_top.func.FF/summary.tsv``, the ``boundary`` rows):
+
+.. list-table::
+   :header-rows: 1
+
+   * - placement
+     - 9e6106b
+     - 4f7030c
+   * - ``u_slice0``
+     - +56.3 ps
+     - +57.0 ps
+   * - ``u_slice1``
+     - +46.7 ps
+     - +51.7 ps
+   * - ``u_slice2``
+     - +66.0 ps
+     - +64.7 ps
+   * - ``u_slice3``
+     - +58.9 ps
+     - +54.8 ps
+
+None misses, so the slice was not repaired for it. On the new slice layout
+its own sign-off reads +11.1 ps at FF.
+
+A new miss: the slices' output hold budget
+------------------------------------------
+
+The same ``make check-targets`` fails one of its twelve checks::
+
+    FAIL port_budgets func SS u_slice0: least margin, ps: input setup 48.5 (scan_in[2]); input hold 113.6
+      (rst_n); output setup 34.4 (scan_out[0]); output hold -34.8 (flit_data[47])
+
+On 9e6106b the least margin was +3.3 ps. Now 69 ``flit_data`` outputs of
+``u_slice0``, ``u_slice1`` and ``u_slice3`` miss, by up to 34.8 ps. The
+merge FIFO's entries capture them, and the balance aims the entries' clock
+gates 35 ps ahead of the slices' latest register (``RIU_MERGE_FIFO_LEAD``).
+The new slice views put that register 3.4 ps later, and the routed spine's
+clock came out later than the clock tree step's estimate, so the entries are
+clocked up to 35 ps after the slice's budget allows. Flat hold on these paths
+still passes (+16.7 ps at FF is the least of the whole unit), and both
+levels' own sign-off runs time the slice ports on their own budgets, so only
+this check sees it. A trial with a lead of 70 ps left setup short after the
+clock tree (-40.9 ps on ``u_flit_merge.g_fifo[1].read_pointer[3]`` to
+``sent_sharers[3]`` and -67.0 ps from ``u_slice0/scan_out[0]`` to its port,
+both at SS), because the FIFO holds most of the spine's registers and so
+moves the top's mean clock arrival, and its global route ended five edges
+over. The miss stays open. A lead aimed at the FIFO's write side alone, or a
+budget for the slice outputs counted from the FIFO's own arrival, would be
+the next step.
+
+Sign-off
+--------
+
+Both levels were run through sign-off on commit 4f7030c. The slice passes
+in a run of its own with ``--record`` (``signoff_riu_slice.txt``: setup
++64.4 ps at SS, hold +11.1 ps at FF, drop 0.23%, goals met) and again in the
+release run. The top was run once, in the release run from a fresh clone
+(``release_1.0.txt``), and fails on DRC: 3,307 markers of M4.W.3 over the
+slices, from the rail stacks' on-grid landings on M4, where two vias'
+landings merge into one shape twice the minimum width. The slice's own run
+does not judge that rule. Apart from that and its record, the top passes
+every check: setup +56.3 ps at SS, hold +10.6 ps at FF, drop 1.68% on
+``VSS``, 107.6 mW, die area 79,638.1 um2 within its goal. The next step is
+to drop ``-ongrid`` and keep the single cut column, then judge the slice's
+overflow again at global route.
