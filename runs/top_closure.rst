@@ -241,5 +241,8 @@ landings merge into one shape twice the minimum width. The slice's own run
 does not judge that rule. Apart from that and its record, the top passes
 every check: setup +56.3 ps at SS, hold +10.6 ps at FF, drop 1.68% on
 ``VSS``, 107.6 mW, die area 79,638.1 um2 within its goal. The next step is
-to drop ``-ongrid`` and keep the single cut column, then judge the slice's
-overflow again at global route.
+to drop ``-ongrid`` and keep the single cut column. A trial of that after
+the release run (both levels' ``pdn.tcl`` without ``-ongrid``, not
+committed) gave the slice a global route with no edge over capacity, and the
+top one with 59 edges over after repair and 14 after routing again, which
+the top's guard stops.
