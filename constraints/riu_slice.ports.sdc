@@ -12,8 +12,12 @@ set outside [at_mean_arrival core_clk]
 set input_budget [expr {$shift_mode ? $clock_period / 2 : 900}]
 set output_budget [expr {$shift_mode ? $clock_period / 2 : 850}]
 
-# The merge FIFO's registers are clocked up to 20 ps after the slice's register mean, so slice outputs must
-# not change until 35 ps after it.
+# Output hold: a slice output must not change until this long after the slice's register mean. The merge
+# FIFO's entries capture the flits and the spine's registers the rest. In flat timing of 4f7030c at SS, the
+# latest FIFO entry asked for slice0's flit_data[47] to hold 70 ps after the mean, against the 35 ps of this
+# budget, because the spine's balance let clock groups overshoot their aim. It now keeps every group within
+# 5 ps of its aim, and the least margin on this budget in flat timing is +17.9 ps (runs/top_closure.rst).
+set flit_hold -35
 set output_hold -35
 
 # Reset pipeline and slice number
@@ -36,7 +40,7 @@ set_output_delay {*}$outside -min $output_hold [get_ports {rb_ack rb_rdata[*]}]
 
 # Flits to the merge FIFO and their credits
 set_output_delay {*}$outside -max $output_budget [get_ports {flit_valid flit_data[*] flit_last flit_done}]
-set_output_delay {*}$outside -min $output_hold [get_ports {flit_valid flit_data[*] flit_last flit_done}]
+set_output_delay {*}$outside -min $flit_hold [get_ports {flit_valid flit_data[*] flit_last flit_done}]
 set_input_delay {*}$outside -max $input_budget [get_ports flit_credit]
 set_input_delay {*}$outside -min 0 [get_ports flit_credit]
 

@@ -62,12 +62,19 @@ foreach inst [$block getInsts] {
 }
 set pad_cell BUFx2_ASAP7_75t_R
 set pads 0
+# A pad moves a group by about 30 ps at SS, and routing delays each group's clock further, by up to 25 ps more
+# than the tree step's estimate on 4f7030c. A group that lands late costs hold at the slice ports: the slices
+# hold their outputs only for the budget's time after their register mean, and on 4f7030c pads that overshot
+# their aim by up to 21 ps left the merge FIFO's latest entry 70 ps after that mean. So a group takes a pad
+# only while the last pad's step keeps it within 5 ps of its aim.
+set last_step 0.0
 foreach {root pins} $groups {
-  set aim [expr {[string match u_flit_merge.* $root] ? $target - $::env(RIU_MERGE_FIFO_LEAD) : $target}]
+  set fifo [string match u_flit_merge.* $root]
+  set aim [expr {$fifo ? $target - $::env(RIU_MERGE_FIFO_LEAD) : $target}]
   set before [mean_arrival $pins]
   set arrival $before
   set step 0.0
-  while {$aim - $arrival > max($step, 10.0) / 2} {
+  while {$aim - $arrival > 5.0 && $arrival + $last_step <= $aim + 5.0} {
     set root_pin [get_pins $root]
     set location [[[sta::sta_to_db_pin $root_pin] getInst] getLocation]
     insert_buffer -buffer_cell $pad_cell -load_pins $root_pin -buffer_name htree_pad$pads -net_name htree_pad$pads \
@@ -81,6 +88,7 @@ foreach {root pins} $groups {
     if {$step <= 0.0} {
       error "htree balance: a pad at $root did not delay its registers"
     }
+    set last_step $step
   }
   puts [format "htree balance: %-60s %4d registers, %6.1f -> %6.1f ps (aim %.1f)" $root [llength $pins] $before $arrival $aim]
 }
