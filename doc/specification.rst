@@ -739,7 +739,7 @@ route. The second and final set is:
        slice's register mean, so a slice output must not change until
        35 ps after it; the spine's balance keeps each clock group within
        5 ps of its aim so that this holds on the routed top, where flat
-       timing gives each slice output at least 17.9 ps over this budget at
+       timing gives each slice output at least 2.6 ps over this budget at
        SS (runs/top_closure.rst)
    * - scan ports, ``-max``
      - 0.85 ns (func), 5.0 ns (shift)

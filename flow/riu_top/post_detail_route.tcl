@@ -89,4 +89,47 @@ if {[dict size $left]} {
 }
 set_max_transition $slew_limit [current_design]
 
+# Routed hold repair
+# Sign-off reads hold at FF some 9 ps below this session's figure on the same extracted wires: on cf35669,
+# scan_in[78] into a merge FIFO entry's scan input had +7.3 ps here and -1.3 ps in sign-off. So hold is repaired
+# once more on the extracted wires, with a margin of 20 ps, and only the new buffers may move and only their
+# nets are routed again.
+set hold_margin 20
+set old_insts {}
+set locked {}
+foreach inst [$block getInsts] {
+  dict set old_insts [$inst getName] 1
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+global_route -start_incremental
+repair_timing -hold -hold_margin $hold_margin -verbose
+set new_insts {}
+foreach inst [$block getInsts] {
+  if {![dict exists $old_insts [$inst getName]]} {
+    lappend new_insts $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+set rerouted 0
+foreach inst $new_insts {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
+  }
+}
+global_route -end_incremental
+puts "routed hold: [llength $new_insts] hold buffers added, $rerouted nets routed again"
+if {[llength $new_insts]} {
+  detailed_route {*}$::all_args
+}
+
 write_def $::env(RESULTS_DIR)/5_2_route.def
