@@ -54,10 +54,13 @@ def main():
                 if ours is None or theirs is None:
                     failures.append(f"{mode} {corner} {key}: no paths")
                     continue
-                # The worst path of all may itself be an output path.
+                # The worst path of all may itself be an output path, under either file: an output path that
+                # loses its reconvergence credit in the written file can become the worst of all there.
                 outputs = number(committed.get(f"{key.split('_')[0]}_outputs"))
-                on_output = key.endswith("_outputs") or (key in ("setup", "hold") and outputs is not None
-                                                        and theirs >= outputs - SAME_NS)
+                written_outputs = number(written.get(f"{key.split('_')[0]}_outputs"))
+                on_output = key.endswith("_outputs") or (key in ("setup", "hold") and (
+                    (outputs is not None and theirs >= outputs - SAME_NS)
+                    or (written_outputs is not None and ours >= written_outputs - SAME_NS)))
                 allowed = ours <= theirs + SAME_NS if on_output else abs(ours - theirs) <= SAME_NS
                 if not allowed:
                     failures.append(f"{mode} {corner} {key}: written {ours:.4f} ns against committed {theirs:.4f} ns")
