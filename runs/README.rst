@@ -204,6 +204,40 @@ give the paths, the cause and the fix.
      - 0 router, 3,307 deck markers
      - 4,290 in the notched 265.2 x 300.2 die
      - `top_closure.rst`_
+   * - 2026-12-23
+     - cf35669
+     - ``riu_slice``, SRAM supply vias with a one-width M4 landing
+     - GDS and sign-off (PASS)
+     - +64.4 (sign-off)
+     - 0
+     - +11.1 (sign-off)
+     - none
+     - 0 (router and deck)
+     - 2,510 in 94.8 x 137.2
+     - `top_closure.rst`_
+   * - 2026-12-23
+     - cf35669
+     - ``riu_top``, clock groups within 5 ps of their aim
+     - GDS and sign-off (FAIL: hold -1.3 ps at FF on one scan input)
+     - +82.7 (sign-off)
+     - 0
+     - -1.3 (sign-off)
+     - 2 edges, one track
+     - 0 (router and deck)
+     - 4,226 in the notched 265.2 x 300.2 die
+     - `top_closure.rst`_
+   * - 2026-12-23
+     - ccac4e4
+     - ``riu_top``, hold repaired again on extracted wires after detailed
+       routing
+     - GDS and sign-off (PASS)
+     - +82.7 (sign-off)
+     - 0
+     - +21.6 (sign-off)
+     - 2 edges, one track
+     - 0 (router and deck)
+     - 4,284 in the notched 265.2 x 300.2 die
+     - `top_closure.rst`_
 
 .. _slice_fd48_scan.rst: slice_fd48_scan.rst
 .. _slice_place_fd40.rst: slice_place_fd40.rst

@@ -231,6 +231,9 @@ the next step.
 Sign-off
 --------
 
+(The cause of the M4.W.3 markers given in this section was wrong; the
+next section has the cause that was found.)
+
 Both levels were run through sign-off on commit 4f7030c. The slice passes
 in a run of its own with ``--record`` (``signoff_riu_slice.txt``: setup
 +64.4 ps at SS, hold +11.1 ps at FF, drop 0.23%, goals met) and again in the
@@ -246,3 +249,127 @@ the release run (both levels' ``pdn.tcl`` without ``-ongrid``, not
 committed) gave the slice a global route with no edge over capacity, and the
 top one with 59 edges over after repair and 14 after routing again, which
 the top's guard stops.
+
+Second pass: DRC, the output hold budget and a routed hold repair
+=================================================================
+
+This pass starts from 4f7030c and ends on commit ccac4e4. Layout runs were
+made on 2026-12-23 at four threads, sign-off at six (slice) and eight (top).
+
+The M4.W.3 markers
+------------------
+
+The 3,307 markers of the release run all lie on one shape: the M4 landing
+of the via ``VIA45_1_7_58_58``, 0.408 by 0.096 um, where a slice's M5
+supply strap crosses an SRAM's M4 supply pin (3,465 in each slice). The
+marker is the landing's side, 0.096 um long, an even multiple of M4's
+minimum width. In the slice's own run the SRAM is a black box taken as its
+LEF pins, and the pin covers the landing; at the top the SRAM is not placed
+at this level, so the landing stands alone. The on-grid rail stacks were not
+the cause. Until d89f075 the core grid's stacks made a via of the same name
+with a landing one minimum width tall, and the SRAM connection took that
+definition; once those stacks had one cut column, the SRAM connection made
+its own, filling the whole crossing. ``flow/riu_slice/post_pdn.tcl`` now
+replaces each such via with a copy whose M4 landing is one minimum width
+tall on the same cuts. The slice's layout is otherwise the same, and its
+sign-off figures are unchanged (``signoff_riu_slice.txt``). The top's
+sign-off of cf35669 passed ``drc`` (``signoff_riu_top.txt``).
+
+The slices' output hold budget
+------------------------------
+
+The clock groups of the spine are balanced by pads of about 30 ps at SS
+each. A group took pads until it was within half a pad of its aim, so it
+could end up to 15 ps late, and the routed clock added up to 25 ps more than
+the clock tree step's estimate. The merge FIFO's entry
+``g_fifo[0].g_entry[5]`` went from 436.4 ps to 467.7 ps with one pad, 20.8
+ps past its aim of 446.9 ps, and its latest register came out at 519.9 ps
+after routing, 70 ps after the slices' mean. ``flow/riu_top/post_cts.tcl``
+now pads a group only while the last pad's step keeps it within 5 ps of its
+aim. On cf35669 the FIFO entries end between 424.4 and 456.5 ps at the clock
+tree step, and in flat timing (``make check-targets``) every slice output
+is within its budget of 35 ps, the least by +2.6 ps (``u_slice1``
+``flit_data[25]`` at SS), where 4f7030c missed by 34.8 ps. Skew over both
+levels fell from 85.0 to 79.6 ps. A budget of 60 ps for the slice outputs
+was tried first with the same balance: it also passed, but took 3,318 more
+hold buffers in the slices and 56.7% slice utilization, and 35 ps was kept.
+
+A routed hold repair
+--------------------
+
+The top's sign-off of cf35669 (``--record``) failed only ``slack``: hold at
+FF was -1.3 ps from ``scan_in[78]`` to the scan input of
+``u_flit_merge.g_fifo[3].g_entry[2].stored[195]``, where the flow's own
+report on its extracted wires read +7.3 ps. Setup was +82.7 ps and DRC
+passed. ``flow/riu_top/post_detail_route.tcl`` now repairs hold once more
+on the extracted wires after detailed routing, with 20 ps in hand, and
+routes only the changed nets again. It found 39 endpoints under the margin,
+all scan inputs, and added 997 hold buffers (58 um2); detailed routing
+ended with no violation, and the flow's least hold at FF rose to +22.7 ps
+on scan and +33.3 ps functional.
+
+Global route
+------------
+
+The top's global route ends with two gcell edges one track over on ccac4e4,
+at x = 123.1 um in the channel and over ``u_slice3``'s top edge at x = 124.8
+um, both beside a spine M5 strap pair or a slice stack. Three more changes
+were tried, each a whole run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change (on cf35669 unless noted)
+     - edges over after repair
+     - after a full route again
+   * - the balance above, as kept
+     - 2
+     - not run (within the guard's 3)
+   * - the spine's rail stacks of one cut column (on the first form of the
+       balance, which held only the FIFO entries to their aim, and a 60 ps
+       output budget)
+     - 2
+     - not run
+   * - no non-default rule on the tree builder's clock nets
+     - 43
+     - 6
+   * - both of the above
+     - 34
+     - 1
+
+None reached zero, and the guard still lets up to three edges of one track
+through. This item stays open.
+
+Flat figures on ccac4e4
+-----------------------
+
+``make check-targets`` on the layout of ccac4e4 passes all twelve checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - flat timing
+     - 4f7030c
+     - ccac4e4
+   * - setup at SS, functional
+     - +40.9 ps (``wr0_data[37]``)
+     - +52.7 ps (``wr1_data[16]`` into ``u_ingress.slot_slice[15]``)
+   * - hold at FF, functional
+     - +16.7 ps
+     - +16.7 ps (in ``u_slice1``, to an SRAM)
+   * - hold at FF, scan
+     - not recorded
+     - +13.6 ps (in ``u_slice2``)
+   * - slice output hold budget, least margin at SS
+     - -34.8 ps
+     - +2.6 ps (``u_slice1`` ``flit_data[25]``)
+   * - insertion and skew over both levels, SS
+     - 519.9 and 85.0 ps
+     - 502.3 and 79.6 ps
+   * - hold buffers, both levels
+     - 5.0% of cell area
+     - 5.5%
+
+The least flat hold margin at FF through each placement's inputs on
+ccac4e4: ``u_slice0`` +47.2 ps, ``u_slice1`` +51.5 ps, ``u_slice2`` +54.5
+ps, ``u_slice3`` +55.3 ps. None misses, so the slice was not repaired.
