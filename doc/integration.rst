@@ -627,6 +627,5 @@ on the 1.8 mW counted for each SRAM.
    * - longest scan chain
      - 300 flops
      - 284 flops in the spine, 281 in a slice
-     - ``make scan-shift-top`` and ``make scan-shift-slice`` on the layout
-       of commit 9e6106b (runs/scan_and_reset.rst); on ccac4e4 ``make
-       check-targets`` finds the same 82 chains with every scan flop on one
+     - the scan flush of both levels in the release run of commit 263a8b8,
+       on the layout of ccac4e4 (runs/release_1.0.txt)
