@@ -336,6 +336,12 @@ were tried, each a whole run:
    * - both of the above
      - 34
      - 1
+   * - spine strap pairs 21.66 um apart (38 gcells), each pair inside one
+       gcell column, so that no pair straddles a gcell edge (after the
+       release, on 263a8b8)
+     - 5 at the first route; the step then stopped on a detailed placement
+       check after repair
+     - not run
 
 None reached zero, and the guard still lets up to three edges of one track
 through. This item stays open.
