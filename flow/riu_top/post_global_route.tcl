@@ -2,17 +2,19 @@
 
 # The flow's own repair at this step is skipped (SKIP_INCREMENTAL_REPAIR), because its design repair buffered
 # some 4,200 nets that run over the slices, which no limit asks for, and the channel overflowed around them.
+# The repair here moves no placed cell for shorter wires: the first route has just converged with the channel's
+# horizontal tracks 94 to 99% used, and with such moves the route after repair ended two gcell edges over
+# (runs/top_closure.rst).
+source $::env(RIU_TOOL_HOOKS)
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_timing_helper
+riu_repair_timing_in_place
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 
-# Detailed routing starts only from a global route without overflow, except that up to three gcell edges may
-# stay one track over. The channel's horizontal tracks on M2, M4 and M6 are 95 to 100% used, and no change that
-# was tried (runs/top_closure.rst) brought the last edges to zero; detailed routing closes them.
+# Detailed routing starts only from a global route without overflow.
 source $::env(RIU_COMMON)/guards.tcl
-riu_require_no_overflow $::env(REPORTS_DIR)/congestion_check.rpt $::env(REPORTS_DIR)/congestion_final.rpt 3
+riu_require_no_overflow $::env(REPORTS_DIR)/congestion_check.rpt $::env(REPORTS_DIR)/congestion_final.rpt
 estimate_parasitics -global_routing
 
 source $::env(RIU_FLOW_DIR)/reports.tcl

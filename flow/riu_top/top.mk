@@ -29,6 +29,7 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   REPORTS_DIR=$(TOP_BUILD)/flow_reports OBJECTS_DIR=$(TOP_BUILD)/objects \
   RIU_SDC=$(abspath $(TOP_FLOW_SDC)) RIU_FLOORPLAN_DIR=$(TOP_FLOORPLAN) RIU_SLICE_VIEWS=$(TOP_SLICE_VIEWS) \
   RIU_TOP_REPORTS=$(TOP_REPORTS) RIU_TOP_PLACED_DEF=$(TOP_PLACE)/riu_top.def RIU_TOP_CTS_DEF=$(TOP_CTS)/riu_top.def \
+  RIU_TOOL_HOOKS=$(abspath tools/layout_hooks.tcl) \
   NUM_CORES=$(RIU_THREADS) DONT_USE_CELLS='$(strip $(RIU_FLOW_DONT_USE))' $(FLOW_TOOL_VARS)
 TOP_CELL_LEFS := $(foreach vt,$(RIU_VT),$(RIU_PLATFORM_DIR)/lef/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_1x_220121a.lef)
 
@@ -79,7 +80,8 @@ $(TOP_CTS)/riu_top.def: $(TOP_BUILD)/cts.sha256 $(TOP_PLACE)/riu_top.def
 TOP_GRT := $(TOP_BUILD)/grt
 
 $(TOP_BUILD)/grt.sha256: $(TOP_BUILD)/cts.sha256 FORCE
-	$(call stamp,$(TOP_BUILD)/cts.sha256 flow/riu_top/pre_global_route.tcl flow/riu_top/post_global_route.tcl,)
+	$(call stamp,$(TOP_BUILD)/cts.sha256 flow/riu_top/pre_global_route.tcl flow/riu_top/post_global_route.tcl \
+	  tools/layout_hooks.tcl,)
 
 $(TOP_GRT)/riu_top.def: $(TOP_BUILD)/grt.sha256 $(TOP_CTS)/riu_top.def
 	rm -rf $(TOP_GRT) $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_* $(TOP_REPORTS)/grt_*
