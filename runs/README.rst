@@ -238,6 +238,41 @@ give the paths, the cause and the fix.
      - 0 (router and deck)
      - 4,284 in the notched 265.2 x 300.2 die
      - `top_closure.rst`_
+   * - 2026-12-23
+     - bdaa9e3
+     - ``riu_slice``, unchanged layout, signed off again
+     - GDS and sign-off (PASS)
+     - +64.4 (sign-off)
+     - 0
+     - +11.1 (sign-off)
+     - none
+     - 0 (router and deck)
+     - 2,510 in 94.8 x 137.2
+     - `top_closure.rst`_
+   * - 2026-12-23
+     - bdaa9e3
+     - ``riu_top``, repair on the global route moves no placed cell, guard
+       at zero
+     - GDS and sign-off (FAIL: slew 375.1 ps against 320 on one pin)
+     - +61.8 (sign-off)
+     - 0
+     - +21.5 (sign-off)
+     - none
+     - 0 (router and deck)
+     - 4,281 in the notched 265.2 x 300.2 die
+     - `top_closure.rst`_
+   * - 2026-12-23
+     - 2290dac
+     - ``riu_top``, routed slew repair after the routed hold repair, one
+       buffer halfway along a 300 um net
+     - GDS and sign-off (PASS)
+     - +71.0 (sign-off)
+     - 0
+     - +21.5 (sign-off)
+     - none
+     - 0 (router and deck)
+     - 4,281 in the notched 265.2 x 300.2 die
+     - `top_closure.rst`_
 
 .. _slice_fd48_scan.rst: slice_fd48_scan.rst
 .. _slice_place_fd40.rst: slice_place_fd40.rst

@@ -379,3 +379,151 @@ Flat figures on ccac4e4
 The least flat hold margin at FF through each placement's inputs on
 ccac4e4: ``u_slice0`` +47.2 ps, ``u_slice1`` +51.5 ps, ``u_slice2`` +54.5
 ps, ``u_slice3`` +55.3 ps. None misses, so the slice was not repaired.
+
+Third pass: zero overflow at the top
+====================================
+
+This pass starts from ccac4e4 and ends on commit 2290dac. Runs were made on
+2026-12-23 at four threads. Trials marked *first route* are global routes
+of the clock-tree database of ccac4e4 in a scratch session, without the
+repair that follows; the others are whole runs of the top from the
+floorplan or the clock tree, with the guard at zero so that they route
+again from scratch before stopping.
+
+Where the tracks go
+-------------------
+
+In a first route of ccac4e4, the horizontal tracks that cross one gcell
+column of the channel (y = 139.3 to 159.8 um, 36 gcells) were counted per
+layer. The column is used to 94 to 99% from x = 80 um to the leg, on every
+horizontal layer, while M6 over ``u_slice3`` (y = 2.2 to 139.3 um) is used
+to 17 to 47% at the same columns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - x (um)
+     - M2 in the channel
+     - M4 in the channel
+     - M6 in the channel
+     - M6 over ``u_slice3``
+   * - 60.0
+     - 458 of 547
+     - 335 of 439
+     - 234 of 330
+     - 279 of 2,155
+   * - 123.3
+     - 545 of 547
+     - 438 of 439
+     - 325 of 330
+     - 605 of 2,155
+   * - 150.0
+     - 524 of 547
+     - 414 of 439
+     - 304 of 330
+     - 595 of 2,155
+   * - 188.3
+     - 546 of 547
+     - 439 of 439
+     - 321 of 330
+     - 1,023 of 2,155
+   * - 199.0 (the leg)
+     - 505 of 547
+     - 396 of 439
+     - 289 of 330
+     - 572 of 2,155
+
+Of the 792 nets whose route crossed x = 123.3 um in the channel, 109 have a
+slice pin. Most of the others are the same buses between the repeaters that
+repair put along the channel (the slices' flit buses and the ingress buses
+to the east slices), the outputs of FIFO entries that the placer put in the
+channel, the read multiplexers behind them, and 39 clock nets. A quarter of
+the cell area of the FIFOs of ``u_slice0`` to ``u_slice2`` (about 150 um2
+each) stands in the channel; the rest, and the FIFO of ``u_slice3``, stand
+in the leg's upper half. The leg below y = 60 um holds under 50 um2 of
+cells per 20 um band of 1,288 um2.
+
+Trials
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - edges over after repair
+     - after a full route again
+   * - ccac4e4 with the guard at zero (whole run)
+     - 2
+     - 2
+   * - the 820 nets with a slice pin and over 40 um long kept to M6 and M7
+       (first route)
+     - 2
+     - not run
+   * - every signal net over 15, 20, 30, 40, 60 or 100 um long kept to M6 and
+       M7, M5 to M7 or M4 to M7 (eight first routes)
+     - 1 to 10
+     - not run
+   * - the 2,973 nets over 30 um kept to M5 to M7 (whole run)
+     - 1
+     - 1
+   * - every merge FIFO cell held to the leg by a placement region (whole
+       run)
+     - not reached: the first route ended 1.09 million tracks over
+     -
+   * - placement density 0.40 (whole run)
+     - 5
+     - 3
+   * - density 0.40 and the long nets on M4 to M7 (whole run)
+     - 2
+     - 2
+   * - density 0.45 and the long nets on M5 to M7 (whole run)
+     - 1
+     - 1
+   * - repair on the global route that moves no placed cell (kept)
+     - 0
+     - not needed
+
+Keeping long nets on the upper layers took the channel's M2 at x = 123.3 um
+from 99% to 88 to 91%, but the edges over capacity moved onto M7 just
+inside ``u_slice3``'s top edge (y = 136.2 to 139.1 um, x = 150 to 191 um),
+where nets leave the channel to reach the leg over the slice, and to the
+notch's corner. The placement region packed all the FIFOs against the leg's
+corner at the channel's mouth (3,176% of what detailed routing can fill
+there). Lower densities moved the edges without removing them.
+
+The kept change
+---------------
+
+On ccac4e4 the first route already ended with no edge over capacity, after
+22 of its 30 rounds. The timing repair that follows takes setup at SS from
+-155.1 to +20 ps against its 25 ps aim by sizing cells, and adds about 1,300
+hold buffers; it had also moved cells for shorter wires, and the route after
+repair then ended two edges over. The repair on the global route now moves
+no placed cell for shorter wires (``riu_repair_timing_in_place``,
+``tools/layout_hooks.tcl``), and the guard allows no edge over capacity
+(``flow/riu_top/post_global_route.tcl``). The router still moves two
+buffers next to the slices' pins and routes again around them; the route
+after repair ends with no edge over capacity, and detailed routing with no
+violation. On bdaa9e3 the flow's own setup slack after routing went from
++59.1 to +43.3 ps at SS (``wr1_data[16]`` into ``u_ingress.slot_slice[15]``).
+
+The top's sign-off of bdaa9e3 (``--record``; setup +61.8 ps, hold +21.5 ps)
+passed every check but ``electrical``: one pin over the 320 ps slew limit at every corner,
+``rebuffer3931/A`` at 375.1 ps at SS. Its net ran some 300 um from a BUFx16f
+at the channel's west end (x = 47.5 um) along the channel and down the leg
+to its south end. The routed slew repair had met it before the routed hold
+repair, and the hold buffers' routes lengthened it. The repair that had
+moved cells for shorter wires had placed the buffers of that chain apart;
+without it the chain kept a 300 um hop. ``flow/riu_top/post_detail_route.tcl``
+now checks slew after the routed hold repair, and a net whose driver is
+already the largest buffer gets a second buffer halfway along its path
+(``slew_split``, placed at x = 196.8 um, y = 151.9 um at the leg's mouth).
+In a trial of this change the flow's final report had no slew violation,
+and its setup slack after routing was +53.7 ps at SS.
+
+The margin is narrow: the channel's horizontal tracks stay 94 to 99% used,
+and the route reaches zero at the end of its rounds. A later change to the
+top's placement or clock tree may leave an edge over again; the guard then
+stops the flow before detailed routing. The structural fixes seen here, a
+FIFO placement that spreads down the leg without packing at the mouth and
+wider pin rows on the slices' channel edges, are not made.
