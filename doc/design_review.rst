@@ -11,7 +11,7 @@ reading of the fixed plan.
 Bench entries are ``+test=NAME`` runs of tb/riu_tb.sv, named with the
 ``CHECK`` label that the run prints as it starts the section. The sign-off
 command's bench check runs all of them, and in the sign-off of ``riu_top`` at
-commit ccac4e4 every run passed (runs/signoff_riu_top.txt). A Murphi switch
+commit 2290dac every run passed (runs/signoff_riu_top.txt). A Murphi switch
 puts a fault back into one of the two models (model/findings.rst). ``make
 model`` checks both models as specified and ``make model-faults`` fails
 unless every switch gives its counterexample. Both were last run as
