@@ -527,3 +527,19 @@ top's placement or clock tree may leave an edge over again; the guard then
 stops the flow before detailed routing. The structural fixes seen here, a
 FIFO placement that spreads down the leg without packing at the mouth and
 wider pin rows on the slices' channel edges, are not made.
+
+Flat figures on 2290dac
+-----------------------
+
+``make check-targets`` on the layout of 2290dac passes all twelve checks
+(``check_targets.txt``): flat setup at SS +39.2 ps (``wr1_data[16]`` into
+``u_ingress.slot_slice[14]``), flat hold at FF +16.7 ps functional and
++13.6 ps on scan, insertion 502.4 ps and skew 80.6 ps over both levels,
+tap-to-tap skew 1.4 ps, hold buffers 5.5% of cell area, and the slices'
+output hold budget met by +3.6 ps at the least (``u_slice1``
+``flit_data[25]`` at SS). The least flat hold margin at FF through each
+placement's inputs: ``u_slice0`` +49.9 ps, ``u_slice1`` +52.7 ps,
+``u_slice2`` +53.7 ps, ``u_slice3`` +55.2 ps. The top's sign-off of 2290dac
+passed with setup +71.0 ps and hold +21.5 ps (``signoff_riu_top.txt``), and
+the release run of 6c904de repeated both levels' passes from a fresh clone
+(``release_1.1.txt``).
