@@ -1,9 +1,12 @@
 # Router-specific steps that the layout hooks call by a neutral name
 
-# Timing repair on a global route, with the flow's margins, that moves no placed cell.
-# Cells moved for shorter wires reroute their nets through a channel whose horizontal tracks are
-# 94 to 99% used (runs/top_closure.rst), and the route then ended with one or two gcell edges over.
-proc riu_repair_timing_in_place {} {
-  repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
-    -repair_tns $::env(TNS_END_PERCENT) -verbose -skip_cell_moves
+# Routing layers for the given nets. The routers keep to them as far as the pins allow.
+proc riu_route_on_layers {nets layers} {
+  set_net_routing -layers $layers $nets
+}
+
+# Repair that values slack over cell area. At its default price of area the router's repair stopped 25 ps
+# short of the flow's setup margin on the routed top, with two thirds of the spine's rows still free.
+proc riu_repair_for_slack {} {
+  set_opt_config -area_per_period 20
 }
