@@ -13,3 +13,10 @@ source $constraints/riu_top.ports.sdc
 # it at 0. Eight functional cycles are allowed here so that repair does not buffer it for 800 MHz.
 set_multicycle_path -setup 8 -from [get_ports scan_en]
 set_multicycle_path -hold 7 -from [get_ports scan_en]
+
+# The slices' timing views ask their chain ends only for the slice's own setup and clock-to-output, but each
+# slice was signed off with its chain ends given a fixed share of the period (riu_slice.ports.sdc). The views
+# leave some 85 ps more on scan_in and 20 ps more on scan_out than that share, so the flow times these ports
+# tighter by that much, and repair holds the paths to the far slices to the slices' budgets.
+set_input_delay {*}$outside -max [expr {[dict get $budget scan] + 90}] [get_ports scan_in[*]]
+set_output_delay {*}$outside -max [expr {[dict get $budget scan] + 30}] [get_ports scan_out[*]]

@@ -58,10 +58,11 @@ export RIU_SCAN_FIRST_CHAIN = 56
 # clock tree: the H from scripts/htree.tcl, the spine's branches by the tree builder, then balance and repair
 export SKIP_CTS_REPAIR_TIMING = 1
 # Hold is repaired with some slack in hand, because sign-off reads it one corner at a time from extracted wires.
-# Setup keeps 25 ps in hand after the tree and at global route, because the extracted wires of the routed top
-# read up to 20 ps slower than the global route's estimate on the write-stream inputs.
+# Setup keeps 80 ps in hand after the tree and at global route: the extracted wires of the routed top read the
+# write-stream inputs up to 50 ps slower than the global route's estimate, and the release aims at a setup slack
+# in sign-off of at least the +82.7 ps of ccac4e4 (runs/top_closure.rst).
 export HOLD_SLACK_MARGIN = 10
-export SETUP_SLACK_MARGIN = 25
+export SETUP_SLACK_MARGIN = 80
 # The slices' insertion in ps, used where their slow view states no clock tree path (the plan's figure)
 export RIU_SLICE_CLOCK_INSERTION = 220
 
@@ -71,6 +72,12 @@ export RIU_SLICE_CLOCK_INSERTION = 220
 # spine's 7,365 registers, so the lead also moves the top's own mean, from which its ports are timed: at 50 ps
 # the path from u_slice0's scan_out to the leg missed by 90 ps after the tree.
 export RIU_MERGE_FIFO_LEAD = 35
+
+# The other spine registers that capture slice outputs (the register unit's directory and counter reads, the
+# ingress's sweep flags) stand beside the east slices' pins, with little wire between. Balanced to the target,
+# u_slice3's dir_entry held only 3.8 ps inside its budget at SS in flat timing, so the spine's own groups aim
+# this much earlier too.
+export RIU_SPINE_LEAD = 15
 
 # global route, detailed route and fill
 # The flow's own repair after global routing is skipped, and post_global_route.tcl repairs timing alone.

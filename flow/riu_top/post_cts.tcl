@@ -70,7 +70,7 @@ set pads 0
 set last_step 0.0
 foreach {root pins} $groups {
   set fifo [string match u_flit_merge.* $root]
-  set aim [expr {$fifo ? $target - $::env(RIU_MERGE_FIFO_LEAD) : $target}]
+  set aim [expr {$target - ($fifo ? $::env(RIU_MERGE_FIFO_LEAD) : $::env(RIU_SPINE_LEAD))}]
   set before [mean_arrival $pins]
   set arrival $before
   set step 0.0
@@ -114,6 +114,8 @@ foreach port [all_inputs] {
     set_dont_touch [get_nets -of_objects $port]
   }
 }
+source $::env(RIU_TOOL_HOOKS)
+riu_repair_for_slack
 repair_timing_helper
 detailed_placement
 estimate_parasitics -placement

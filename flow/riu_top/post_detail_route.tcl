@@ -105,11 +105,23 @@ proc riu_top_split_net {block driver flavour} {
   foreach inst [$block getInsts] {
     dict set before [$inst getName] 1
   }
+  # A flit bus net is kept from repair (bus_drivers.tcl), and both of its halves stay so.
+  set kept [$net isDoNotTouch]
+  if {$kept} {
+    unset_dont_touch [get_nets [$net getName]]
+  }
   insert_buffer -buffer_cell BUFx12f_$flavour -net [get_nets [$net getName]] -location $place \
     -buffer_name slew_split -net_name slew_split
   foreach inst [$block getInsts] {
     if {![dict exists $before [$inst getName]]} {
       puts "routed slew: [$net getName] from [$driver getName] split by [$inst getName] at $place um"
+      if {$kept} {
+        foreach iterm [$inst getITerms] {
+          if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+            set_dont_touch [get_nets [[$iterm getNet] getName]]
+          }
+        }
+      }
       return $inst
     }
   }
@@ -125,6 +137,16 @@ set hold_margin 20
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_2_hold.spef
 read_spef $::env(RESULTS_DIR)/5_2_hold.spef
+
+# Routed setup repair
+# The extracted wires read up to 16 ps slower than the global route's estimate on the write-stream inputs.
+# Cells on paths under the flow's setup margin are swapped to the faster Vt here. A swap keeps the cell's
+# footprint and pins, so no wire changes. The margin is the flow's SETUP_SLACK_MARGIN, which this stage does
+# not get.
+set setup_margin 80
+source $::env(RIU_TOOL_HOOKS)
+riu_repair_for_slack
+repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -verbose
 set old_insts {}
 set locked {}
 foreach inst [$block getInsts] {

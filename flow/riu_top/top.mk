@@ -39,7 +39,7 @@ TOP_FLOORPLAN_INPUTS := $(TOP_PLACE_NETLIST) $(TOP_CONSTRAINTS) $(TOP_SLICE_VIEW
   flow/riu_top/post_macro_place.tcl flow/riu_top/post_pdn.tcl flow/common/asap7.mk flow/common/guards.tcl \
   scripts/scan_swap.tcl tools/tools.mk
 TOP_PLACE_INPUTS := $(TOP_BUILD)/floorplan.sha256 flow/riu_top/top_guards.tcl \
-  flow/riu_top/post_global_place_skip_io.tcl scripts/scan_stitch.tcl flow/riu_top/post_global_place.tcl \
+  flow/riu_top/post_global_place_skip_io.tcl flow/riu_top/fifo_bands.tcl flow/riu_top/bus_drivers.tcl scripts/scan_stitch.tcl flow/riu_top/post_global_place.tcl \
   flow/riu_top/post_detail_place.tcl
 
 $(TOP_BUILD)/floorplan.sha256: $(TOP_PLACE_NETLIST) $(TOP_SLICE_VIEWS)/riu_slice.lef FORCE
@@ -68,7 +68,8 @@ $(TOP_PLACE)/riu_top.def: $(TOP_BUILD)/place.sha256 $(TOP_RESULTS)/2_floorplan.o
 TOP_CTS := $(TOP_BUILD)/cts
 
 $(TOP_BUILD)/cts.sha256: $(TOP_BUILD)/place.sha256 FORCE
-	$(call stamp,$(TOP_BUILD)/place.sha256 scripts/htree.tcl scripts/scan_reorder.tcl flow/riu_top/post_cts.tcl flow/riu_top/reports.tcl,)
+	$(call stamp,$(TOP_BUILD)/place.sha256 scripts/htree.tcl scripts/scan_reorder.tcl flow/riu_top/post_cts.tcl flow/riu_top/reports.tcl \
+	  tools/layout_hooks.tcl,)
 
 $(TOP_CTS)/riu_top.def: $(TOP_BUILD)/cts.sha256 $(TOP_PLACE)/riu_top.def
 	rm -rf $(TOP_CTS) $(TOP_RESULTS)/4_* $(TOP_REPORTS)/cts_*
@@ -81,7 +82,7 @@ TOP_GRT := $(TOP_BUILD)/grt
 
 $(TOP_BUILD)/grt.sha256: $(TOP_BUILD)/cts.sha256 FORCE
 	$(call stamp,$(TOP_BUILD)/cts.sha256 flow/riu_top/pre_global_route.tcl flow/riu_top/post_global_route.tcl \
-	  tools/layout_hooks.tcl,)
+	  flow/riu_top/channel_tracks.tcl tools/layout_hooks.tcl,)
 
 $(TOP_GRT)/riu_top.def: $(TOP_BUILD)/grt.sha256 $(TOP_CTS)/riu_top.def
 	rm -rf $(TOP_GRT) $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_* $(TOP_REPORTS)/grt_*
