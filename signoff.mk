@@ -32,6 +32,8 @@ signoff-checks:
 	@scripts/ci_step.sh $(SIGNOFF_OUT) reset_xcheck $(MAKE) --no-print-directory reset-xcheck
 	@scripts/ci_step.sh $(SIGNOFF_OUT) check_targets $(MAKE) --no-print-directory check-targets
 	@scripts/ci_step.sh $(SIGNOFF_OUT) floorplan_check $(MAKE) --no-print-directory floorplan-check
+	@scripts/ci_step.sh $(SIGNOFF_OUT) channel_tracks $(MAKE) --no-print-directory channel-tracks
+	@scripts/ci_step.sh $(SIGNOFF_OUT) shift_timing $(MAKE) --no-print-directory shift-timing
 
 # Views for chip integration: riu_top as a hard macro (flow/riu_top/handoff.mk), and the slice's views
 # The layout is brought up to date first; the views are then made from it afresh.
