@@ -5,10 +5,9 @@ set clock_period 10000
 set shift_mode 1
 source $constraints/riu.clock.sdc
 
-# The chains shift while scan_en is held high, which also opens every clock gate.
-# Note that the timer drops the clock gates' CLK to GCLK arcs once their SE pin is constant, so registers behind
-# a gate go untimed in this mode. The functional mode times them, and the flow SDC leaves scan_en free so that
-# repair still fixes their shift hold.
+# The chains shift while scan_en is held high, which also opens every clock gate. Sign-off and the router's timer
+# time the registers behind the gates in this mode, every scan input included (runs/shift_timing.rst). OpenSTA
+# passes no edge through a gate whose SE pin is held at 1, so it leaves those registers untimed here.
 set_case_analysis 1 [get_ports scan_en]
 
 source $constraints/riu_slice.ports.sdc
