@@ -270,3 +270,52 @@ visible effect at the ports, so it is listed here and not changed.
        own acknowledgments across a reset would see one more taken than the
        unit shows.
      - No test. ``+test=reset`` sees only the ports.
+
+Found in release 1.1
+--------------------
+
+Read as an integrator reads a block before taking it, release 1.1 had three
+weaknesses. None needed an RTL change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - finding
+     - severity
+     - fix
+     - run or test
+   * - C-1
+     - The top's global route reached zero overflow only because its repair
+       moved no placed cell. The spine channel's horizontal tracks stood at
+       94 to 100% used on M2, M4 and M6 from x = 70 um to the leg, which left
+       no room for an ECO, and setup fell from +82.7 to +71.0 ps.
+     - serious
+     - The merge FIFO's entries stand in one band per slice across the leg.
+       Each stored flit bit has one driver beside its slice pin and no
+       repeater, and its net is kept to M6 and M7, so the west slices' buses
+       reach the leg over the south slices. The repair on the global route
+       moves cells again.
+     - ``make channel-tracks`` on the top's global route, and its bad
+       inputs in CI. Whole runs and sign-off in runs/top_closure.rst (fourth
+       pass)
+   * - C-2
+     - The slices' output hold budget held by only +3.6 ps at the least
+       (``u_slice1`` ``flit_data[25]`` at SS), less than the 4 to 6 ps by
+       which flat timing reads worse than a level alone.
+     - minor
+     - The FIFO entries now stand far down the leg, and the spine's own clock
+       groups aim 15 ps before the slices' register mean
+       (``RIU_SPINE_LEAD``), which covers the register unit's captures
+       beside the east slices.
+     - ``make check-targets``, ``port_budgets``, at every placement in both
+       modes at SS and FF (runs/check_targets.txt)
+   * - C-3
+     - The shift SDCs said that registers behind a clock gate go untimed in
+       shift. Sign-off's records time all of them.
+     - minor
+     - The note now says what is timed. Sign-off and the router's timer time
+       every scan input in shift, and OpenSTA does not. No constraint
+       changed.
+     - ``make shift-timing`` and ``make shift-timing-bad-input``
+       (runs/shift_timing.rst)

@@ -307,6 +307,14 @@ are on the leg's south edge. Shift runs at 100 MHz on ``core_clk`` with
 ``scan_en`` held high, and every clock gate in the unit is open while it is.
 ``scan_en`` must be held low in functional operation.
 
+Sign-off and the router's timer time every register and every scan input in
+``shift``, the registers behind clock gates included. OpenSTA passes no edge
+through a clock gate whose SE pin is held at 1, so with the ``shift``
+constraints it leaves the merge FIFO's 6,072 entries and their scan inputs
+untimed (runs/shift_timing.rst). An integrator who times the unit in OpenSTA
+should take shift hold from a run with ``scan_en`` left free, as the flow
+SDC ``constraints/riu_top.flow.sdc`` does.
+
 Views
 -----
 

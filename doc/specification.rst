@@ -514,6 +514,16 @@ small against the channel and leg (about 19,000 um²). The spine's room is set
 by the slice rows and the notch rather than by its cells, and the rest is
 left to repeaters, hold buffers and the clock tree.
 
+The merge FIFO's entry registers stand in four bands across the leg, one per
+slice, two bits of an entry a row (``flow/riu_top/fifo_bands.tcl``). The
+west slices' bands are nearest the channel's mouth, since their buses are the
+longest, and an 8 um strip along the leg's west edge is left to the
+repeaters of the paths that run the leg's length. Each stored flit bit has
+one buffer beside its slice pin and no repeater, and its net runs on M6 and
+M7 (``flow/riu_top/bus_drivers.tcl``), so the west slices' buses reach the
+leg over the south slices and leave the channel's horizontal tracks to the
+ingress, the register unit and the scan ends.
+
 Pins
 ~~~~
 
@@ -735,12 +745,11 @@ route. The second and final set is:
    * - outputs, ``-min``
      - 0
      - -35 ps
-     - the merge FIFO's registers and the spine's are clocked after the
-       slice's register mean, so a slice output must not change until
-       35 ps after it; the spine's balance keeps each clock group within
-       5 ps of its aim so that this holds on the routed top, where flat
-       timing gives each slice output at least 2.6 ps over this budget at
-       SS (runs/top_closure.rst)
+     - the spine's registers may be clocked after the slice's register
+       mean, so a slice output must not change until 35 ps after it; the
+       spine's balance aims the FIFO's clock groups 35 ps and the rest
+       15 ps before that mean, within 5 ps, and flat timing gives each
+       slice output at least 28.7 ps over this budget (runs/top_closure.rst)
    * - scan ports, ``-max``
      - 0.85 ns (func), 5.0 ns (shift)
      - half the period plus 325 ps in both modes

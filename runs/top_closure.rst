@@ -543,3 +543,174 @@ placement's inputs: ``u_slice0`` +49.9 ps, ``u_slice1`` +52.7 ps,
 passed with setup +71.0 ps and hold +21.5 ps (``signoff_riu_top.txt``), and
 the release run of 6c904de repeated both levels' passes from a fresh clone
 (``release_1.1.txt``).
+
+
+Fourth pass: room in the channel, the output hold budget, shift timing
+=====================================================================
+
+This pass starts from the layout of 2290dac and ends on commit 9f7f106 (the
+layout; the records are on 7c63aec, whose changes leave the layout as it
+is). Runs were made on 2026-12-24 at four threads for the flow, on the RTL
+frozen at 0f7e36a.
+
+The channel, measured
+---------------------
+
+``flow/riu_top/channel_tracks.tcl`` now writes the router's capacity and
+usage of M2, M4 and M6 for every gcell column of the channel, summed over the
+gcell rows between the slice rows, after the first global route and after
+the repair that follows it (``grt_channel_tracks.tsv`` in the top's
+reports). The router counts its reserve of each layer (25% on M2, 10% on M4
+and M6) as used. ``scripts/channel_tracks.py`` makes the table below from
+those files and fails when a column of the last run is over 90%
+(``make channel-tracks``), or on a file it cannot read
+(``make channel-tracks-bad-input``, in CI). 2290dac was measured by running
+its flow again with only the measurement added; its global route came out
+the same as before. The files are in ``channel_tracks/``. Each cell is the
+most used column in that band of x:
+
+.. list-table::
+   :header-rows: 1
+
+::
+
+    2290dac after repair M2: most used column at x = 123.12 um, 100.0% (532 of 532 tracks), 226 of 344 columns over 90%
+    9f7f106 after repair M2: most used column at x = 73.53 um, 87.2% (464 of 532 tracks), 0 of 344 columns over 90%
+    9f7f106 after repair M6: most used column at x = 166.44 um, 88.2% (283 of 321 tracks), 0 of 344 columns over 90%
+    PASS channel_tracks: 9f7f106 at most 90% in every column
+
+Where the tracks went
+---------------------
+
+Of the 804 nets that crossed x = 130 um in the channel on a trial with the
+new FIFO placement, 411 were the flit buses of ``u_slice0`` and ``u_slice2``
+and 62 the fence data. The buses stayed in the channel even with their FIFOs
+placed far down the leg, because repair had buffered each bit two or three
+times, and a repeater can only stand in the channel: the route follows its
+repeaters. So the fix has three parts.
+
+- ``flow/riu_top/fifo_bands.tcl`` places each FIFO's 1,518 entry registers
+  in a band of its own across the leg, two bits (twelve registers) a row,
+  before global placement, and holds them there while the placer puts the
+  rest around them. The bands are stacked by bus length: ``u_slice0`` and
+  ``u_slice2``, whose buses cross 140 um to the leg, nearest the mouth, and
+  ``u_slice1`` and ``u_slice3``, 40 um from it, lower down. An 8 um strip
+  along the leg's west edge is left to the repeaters that run the length of
+  the leg.
+- ``flow/riu_top/bus_drivers.tcl`` gives each of the 1,012 stored flit bits
+  one BUFx12f beside its slice pin and keeps the net from there to the band
+  from repair (``set_dont_touch``), so it has no repeater.
+- ``flow/riu_top/pre_global_route.tcl`` keeps those nets to M6 and M7. On
+  M2 and M4 the longest reached 414 ps of slew; M6 has a quarter of M2's
+  resistance and over the slices is used to 11 to 37%.
+
+The picture (``top_routed.png``) shows the result: the west slices' buses
+(M7 in pink, M6 in blue) leave the channel over ``u_slice2`` and
+``u_slice3`` and enter the leg along its west edge, at their bands.
+
+Trials
+------
+
+Each row is a whole run of the top from its placement on the layout of
+2290dac with the changes named, cumulative until the row marked *kept*.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - global route after repair
+     - result
+   * - FIFO bands, three bits a row, ordered ``u_slice1``, ``u_slice3``,
+       ``u_slice0``, ``u_slice2`` from the mouth down
+     - 1 edge over
+     - the buses still ran along the channel between their repeaters
+       (channel 99% used)
+   * - the same, with an extra reserve of 10% on the channel's layers
+       (``set_global_routing_region_adjustment``)
+     - 44 edges over
+     - the router counts the reserve as used, so no column can read under
+       100%; dropped
+   * - bus drivers inserted after global placement
+     - 1 edge over
+     - the placer's timing-driven buffers were already on the nets
+   * - bus drivers inserted before the main global placement
+     - 1 edge over (M6 over ``u_slice3``, beside the bands)
+     - channel at most 85%; the bands packed the buses' arrival at the leg
+   * - two bits a row (taller bands)
+     - none
+     - bus nets to the lowest band reached 438 ps of slew (about 300 um)
+   * - bands ordered by bus length
+     - none
+     - ``u_slice0``'s bus routed along the channel on M2 and M4, 414 ps
+   * - bus nets kept to M6 and M7
+     - none
+     - slew met; flow setup +41.1 ps at SS
+   * - repair on the global route moving cells again, setup margin 80 ps,
+       routed Vt swap
+     - none
+     - setup +56.3 ps in sign-off; ``make check-targets`` failed
+       ``port_budgets``: ``u_slice0`` input setup -27.9 ps on ``scan_in[7]``,
+       and the least output hold margin was +3.8 ps (``u_slice3``
+       ``dir_entry[11]``)
+   * - repair priced for slack (``riu_repair_for_slack``), the flow SDC's
+       scan ports tightened to the slices' budgets, spine groups aimed 15 ps
+       early
+     - none
+     - check-targets 12 of 12, flat setup +24.2 ps, sign-off setup +53.0 ps
+       (``wr1_data`` into the ingress, behind six hold buffers); one bus net
+       at 328.6 ps of slew
+   * - the same with the scan ends kept to M4 to M7
+     - none
+     - sign-off setup +83.6 ps; 71 slew misses on bus nets
+   * - the same with an 8 um strip left along the leg's west edge (*kept*)
+     - none
+     - sign-off setup +107.5 ps, flat setup +78.2 ps, check-targets 12 of 12;
+       four bus nets over the slew limit
+   * - a bus net over the limit after routing is split once, as other nets
+       already were (kept)
+     - none
+     - see below
+   * - FIFO lead 60 ps and spine lead 10 ps, BUFx16f drivers, no strip
+     - none
+     - flow setup +18.8 ps, 12 bus nets still over the slew limit; dropped
+   * - the same with the strip
+     - none
+     - flow setup +61.0 ps, slew met; below the kept layout, dropped
+
+The strip along the leg's west edge is what brought setup back, though why
+it moved the ingress's paths by 50 ps was not traced. Without it the bands
+filled the leg from edge to edge, and the scan chain ends between the leg's
+south edge and ``u_slice0`` ran as ten BUFx3 on the leg's boundary (370 ps).
+In the run just before it, the worst path, ``wr1_data[20]`` into
+``u_ingress.slot_slice[15]``, carried six hold buffers (about 230 ps at SS).
+
+The output hold budget
+----------------------
+
+With the FIFOs far down the leg, every flit output holds by 77 ps or more
+(SS) and the least margin moved to the register unit's captures of
+``dir_entry`` and ``rb_rdata``, which stand beside the east slices' pins:
+``u_slice3`` ``dir_entry[11]`` had +3.8 ps at SS. The spine's own clock
+groups now aim 15 ps before the slices' register mean
+(``RIU_SPINE_LEAD`` in ``flow/riu_top/config.mk``), as the FIFO's groups aim
+35 ps before it. That costs the ingress's input paths about 13 ps of setup,
+which the leg's strip gave back. The flow still reads these paths with
+over 100 ps of hold at SS, because the slice's timing view gives its real
+clock-to-output, not its budget, so the budget is checked in flat timing
+only (``make check-targets``).
+
+The repair on the global route
+------------------------------
+
+The repair on the global route is the plain ``repair_timing`` again, moving
+cells for shorter wires. With the channel at most 88% used the route after
+it ends with no edge over capacity, as the first route does; the guard is
+still at zero.
+
+Routing time
+------------
+
+Each incremental detailed route after the routed hold and slew repairs now
+takes 5 to 8 minutes at four threads, against under a minute before: the
+router spends it on the over-slice bus nets around the slices' blockages. The
+top's flow from placement to GDS took 33.5 minutes.
