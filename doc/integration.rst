@@ -14,7 +14,7 @@ Outline and layers
 ------------------
 
 The outline below is the routed layout's, as ``scripts/floorplan_top.py``
-wrote it for the layout of commit 2290dac. Coordinates are in um from the
+wrote it for the layout of commit 9f7f106. Coordinates are in um from the
 die's south-west corner.
 
 .. list-table::
@@ -50,7 +50,7 @@ west edge and from west to east on the leg's edges (``wr0_data[0]`` is the
 lowest pin of the west edge). Positions are pin centres. They come from the
 floorplan script's pin placement, which has not changed since commit
 9e6106b, whose routed DEF held every one of the 966 signal pins where that
-placement puts it. On 2290dac, ``make check-views`` compares every pin of
+placement puts it. On 9f7f106, ``make check-views`` compares every pin of
 the abstract with the routed DEF.
 
 .. list-table::
@@ -398,8 +398,8 @@ Three things about the models must be known to read them right:
 - Clock uncertainty is not in the model. It belongs to the integrator's
   constraints.
 - The clock must be propagated. With an ideal clock, OpenSTA takes the
-  model's own clock tree delay (363.6 to 466.7 ps at SS, in the model of
-  2290dac) out of every arc.
+  model's own clock tree delay (368.1 to 467.6 ps at SS, in the model of
+  9f7f106) out of every arc.
 - An output pin's capacitance is the wire from the unit's driver to its pin,
   and the output tables are read at that wire plus the outside load. A load
   of 10 fF on ``cmpl_valid`` is read at 16.1 fF (6.1 fF of wire in the model
@@ -421,10 +421,10 @@ reference register's clock arrival is added to every port delay as a
 number. An input's ``-max`` delay gets that register's late arrival and its
 ``-min`` delay the early one. An output's ``-max`` delay gets the early
 arrival and its ``-min`` delay the late one, which is how the timer reads a
-reference pin. At SS in ``func`` on 2290dac, for example, the write
-streams' 500 ps budget becomes ``set_input_delay 947.940 -max`` (late
-arrival 447.94 ps) and ``-min 382.009`` (early arrival 382.01 ps). The mean
-over the registers, 414.98 ps, would have moved every port by half that
+reference pin. At SS in ``func`` on 9f7f106, for example, the write
+streams' 500 ps budget becomes ``set_input_delay 951.132 -max`` (late
+arrival 451.13 ps) and ``-min 382.890`` (early arrival 382.89 ps). The mean
+over the registers, 417.02 ps, would have moved every port by half that
 spread. Each file states
 the reference register and its arrivals in its header, and none sources
 another file.
@@ -438,13 +438,13 @@ compared with the committed SDC on the same layout and SPEF, and with the
 sign-off figures in ``build/signoff/riu_top/report.json``. Register paths,
 input paths and hold agree with the committed SDC to 0.1 ps. An output path
 loses the reconvergence credit that it earns against a reference pin, so its
-slack reads worse, by up to 17.1 ps (output hold at SS in ``func``); at SS
-in ``func`` that makes an output path, at 0.0498 ns, the worst setup path of
-the written file, against 0.0547 ns for the committed one. The difference
+slack reads worse, by up to 26.3 ps (output hold at SS in ``func``); at SS
+in ``func`` that makes an output path, at 0.0595 ns, the worst setup path of
+the written file, against 0.0652 ns for the committed one. The difference
 errs to the safe side, and ``scripts/sdc_slack_table.py`` fails if a written
 file ever reads more slack than the committed one. Slack in ns, from the
-hand-off run on the layout of commit 2290dac
-(``build/handoff/reports/sdc_slack.rst``):
+hand-off run on the layout of commit 9f7f106
+(``build/handoff/reports/sdc_slack.rst``, runs/handoff.txt):
 
 .. list-table::
    :header-rows: 1
@@ -455,45 +455,45 @@ hand-off run on the layout of commit 2290dac
      - hold, sign-off
      - hold, written SDC
    * - func, SS
-     - 0.0710
-     - 0.0498
-     - 0.0573
-     - 0.0585
+     - 0.1073
+     - 0.0595
+     - 0.0545
+     - 0.0543
    * - func, TT
-     - 0.2139
-     - 0.1716
-     - 0.0359
-     - 0.0373
+     - 0.2198
+     - 0.1903
+     - 0.0341
+     - 0.0344
    * - func, FF
-     - 0.2747
-     - 0.2428
+     - 0.2860
+     - 0.2655
      - 0.0215
-     - 0.0227
+     - 0.0225
    * - shift, SS
-     - 0.5668
-     - 0.5643
-     - 0.0573
-     - 0.0585
+     - 0.4230
+     - 0.4170
+     - 0.0545
+     - 0.0543
    * - shift, TT
-     - 0.5865
-     - 0.5850
-     - 0.0359
-     - 0.0373
+     - 0.4895
+     - 0.4861
+     - 0.0341
+     - 0.0344
    * - shift, FF
-     - 0.5949
-     - 0.5940
+     - 0.5242
+     - 0.5222
      - 0.0215
-     - 0.0227
+     - 0.0225
 
 Sign-off extracts the parasitics again, and its SPEF is not the final one.
-On 2290dac the committed SDC on the final SPEF reads 0.0547 ns of setup at
-SS in ``func``, 16.3 ps below sign-off's 0.0710 ns; at TT and FF the gap is
-39 and 29 ps. On 9e6106b, timing with sign-off's SPEF in place of the final
+On 9f7f106 the committed SDC on the final SPEF reads 0.0652 ns of setup at
+SS in ``func``, 42.1 ps below sign-off's 0.1073 ns; at TT and FF the gap is
+26 and 18 ps. On 9e6106b, timing with sign-off's SPEF in place of the final
 one brought the committed SDC within 0.3 ps of sign-off's setup at SS; that
 comparison was not repeated since, so the gap is not explained here.
 Setup under the written files errs to the safe side of sign-off at every
-corner; hold reads 1.2 to 1.4 ps more than sign-off's, within its 8 ps
-uncertainty.
+corner; hold reads between 0.2 ps less and 1.0 ps more than sign-off's,
+within its 8 ps uncertainty.
 
 Slice budgets
 ~~~~~~~~~~~~~
@@ -532,8 +532,18 @@ must match the model's tables within 5 ps. The tables are read at zero slew
 and at the load described above. A faithful model lands within about a
 picosecond, the error of reading between two table points, and 5 ps stays
 under the 8 ps hold uncertainty. 5% of a 700 ps clock-to-output arc would
-have let 35 ps through. In the hand-off run on 2290dac, all 90 items
-passed, and the largest difference was 0.78 ps.
+have let 35 ps through. In the hand-off run on 9f7f106, 87 of the 90 items
+passed. The three that failed are the setup arc of ``fence_valid`` for a
+rising port at each corner, where the model is optimistic by 13.3 ps at SS,
+8.2 ps at TT and 5.3 ps at FF (11.18 ps in the SS model against 24.48 ps on
+the routed top). The worst routed path of that arc runs through a full
+adder from one of its outputs to the other (``FAx1`` ``CON`` to ``SN``),
+the only arc of this kind among the six ports, and the router's timer and
+OpenSTA both give the routed figure; why the model leaves out that part was
+not traced. The falling arc of the same port agrees within 0.05 ps. Until it
+is mended, an integrator should take ``fence_valid``'s setup as 24.5 ps at
+SS, 0 ps at TT (the routed -3.3 ps) and 0 ps at FF, and ``make handoff``
+stops before writing ``MANIFEST.tsv``. Every other item lies within 0.7 ps.
 
 ``make check-views-bad-input`` runs the checks on broken copies, and each must fail for
 its own reason. The copies are a LEF with ``fence_valid`` moved from M6 to
@@ -551,9 +561,10 @@ Results
 -------
 
 Every measured figure of the layout stands here, with the run that made it.
-They are from the layout of commit 2290dac on the RTL of 0f7e36a, and each
-is replaced here after a new layout run. The slice's sign-off run was made
-on commit bdaa9e3, whose slice GDS is byte-identical to that of 2290dac.
+They are from the layout of commit 9f7f106 on the RTL of 0f7e36a, and each
+is replaced here after a new layout run. The sign-off runs were made on
+commit 7c63aec, whose layout is that of 9f7f106. The slice's layout has not
+changed since cf35669.
 Figures marked as estimates rest on the SRAMs' typical-only timing view or
 on the 1.8 mW counted for each SRAM.
 
@@ -566,28 +577,28 @@ on the 1.8 mW counted for each SRAM.
      - run
    * - setup slack, ``func`` at SS
      - 0
-     - +71.0 ps (``u_flit_merge.g_fifo[0].read_pointer[3]`` into
-       ``u_flit_merge.sent_sharers[3]``)
-     - sign-off of ``riu_top`` at commit 2290dac (runs/signoff_riu_top.txt)
+     - +107.3 ps (``u_flit_merge.sent_sharers[0]`` into
+       ``u_fence.outstanding[41]``)
+     - sign-off of ``riu_top`` at commit 7c63aec (runs/signoff_riu_top.txt)
    * - hold slack, both modes at FF
      - 0
      - +21.5 ps
-     - sign-off of ``riu_top`` at commit 2290dac (runs/signoff_riu_top.txt)
+     - sign-off of ``riu_top`` at commit 7c63aec (runs/signoff_riu_top.txt)
    * - output paths against their budgets
      - 0
-     - setup +108.8 ps at SS, hold +84.8 ps at FF
-     - sign-off of ``riu_top`` at commit 2290dac (runs/signoff_riu_top.txt)
+     - setup +108.6 ps at SS, hold +69.5 ps at FF
+     - sign-off of ``riu_top`` at commit 7c63aec (runs/signoff_riu_top.txt)
    * - flat setup at SS and hold at FF, both levels
      - 0
-     - +39.2 ps and +16.7 ps
-     - ``make check-targets`` on the layout of commit 2290dac
-       (runs/top_closure.rst)
+     - +77.7 ps and +16.7 ps (+10.3 ps on scan)
+     - ``make check-targets`` on the layout of commit 9f7f106
+       (runs/check_targets.txt)
    * - slice ports against the slice's budgets, all four placements
      - 0
-     - least margin +3.6 ps (output hold of ``u_slice1`` ``flit_data[25]``
+     - least margin +28.7 ps (output hold of ``u_slice3`` ``dir_entry[22]``
        at SS)
-     - ``make check-targets`` on the layout of commit 2290dac
-       (runs/top_closure.rst)
+     - ``make check-targets`` on the layout of commit 9f7f106
+       (runs/check_targets.txt)
    * - paths through the SRAMs, inside a slice
      - 0
      - setup +336.2 ps into an SRAM and +250.0 ps out of one at SS, hold
@@ -597,41 +608,43 @@ on the 1.8 mW counted for each SRAM.
        budgets, as in ``make check-targets``
    * - t_mean, the mean clock arrival at the spine's registers
      -
-     - 416.6 ps at SS, 306.3 ps at TT, 242.0 ps at FF
-     - sign-off of ``riu_top`` at commit 2290dac (runs/signoff_riu_top.txt), read from its clocks check
+     - 413.7 ps at SS, 301.6 ps at TT, 236.0 ps at FF
+     - sign-off of ``riu_top`` at commit 7c63aec (runs/signoff_riu_top.txt), read from its clocks check
    * - spread of the port registers' clock arrival about t_mean
      - 62.5 ps
-     - 45.2 ps at SS, 31.3 ps at TT, 24.7 ps at FF
-     - sign-off of ``riu_top`` at commit 2290dac (runs/signoff_riu_top.txt), read from its clocks check
+     - 34.5 ps at SS, 24.1 ps at TT, 18.9 ps at FF
+     - sign-off of ``riu_top`` at commit 7c63aec (runs/signoff_riu_top.txt), read from its clocks check
    * - insertion delay across both levels, SS
      - 595 ps
-     - 502.4 ps
-     - ``make check-targets`` on the layout of commit 2290dac
-       (runs/top_closure.rst)
+     - 503.5 ps
+     - ``make check-targets`` on the layout of commit 9f7f106
+       (runs/check_targets.txt)
    * - skew across both levels, SS
      - 100 ps
-     - 80.6 ps
-     - ``make check-targets`` on the layout of commit 2290dac
-       (runs/top_closure.rst)
+     - 71.1 ps
+     - ``make check-targets`` on the layout of commit 9f7f106
+       (runs/check_targets.txt)
    * - tap-to-tap skew, SS
      - 25 ps
-     - 1.4 ps
-     - ``make check-targets`` on the layout of commit 2290dac
-       (runs/top_closure.rst)
+     - 0.6 ps
+     - ``make check-targets`` on the layout of commit 9f7f106
+       (runs/check_targets.txt)
    * - power at SS, sign-off workload
      -
-     - 107.7 mW, of which 104.9 mW in the four slices at 26.2 mW each
+     - 107.6 mW, of which 104.9 mW in the four slices at 26.2 mW each
        (estimate)
-     - sign-off of ``riu_top`` at commit 2290dac (runs/signoff_riu_top.txt)
-       and of ``riu_slice`` at commit bdaa9e3 (runs/signoff_riu_slice.txt)
+     - sign-off of ``riu_top`` (power, after the slice's run) and of
+       ``riu_slice`` at commit 7c63aec (runs/signoff_riu_top.txt,
+       runs/signoff_riu_slice.txt)
    * - static drop in the top's grid, SS
      - 2% a rail
-     - 1.31% on ``VDD`` (8.24 mV), 1.68% on ``VSS`` (10.6 mV) (estimate)
-     - sign-off of ``riu_top`` at commit 2290dac (runs/signoff_riu_top.txt)
+     - 1.42% on ``VDD`` (8.96 mV), 1.68% on ``VSS`` (10.6 mV) (estimate)
+     - sign-off of ``riu_top`` at commit 7c63aec, ir after the slice's run
+       (runs/signoff_riu_top.txt)
    * - static drop inside a slice, SS
      - 1% a rail
      - 0.23% on ``VDD``, 0.15% on ``VSS`` (estimate)
-     - sign-off of ``riu_slice`` at commit bdaa9e3
+     - sign-off of ``riu_slice`` at commit 7c63aec
        (runs/signoff_riu_slice.txt)
    * - longest scan chain
      - 300 flops

@@ -273,6 +273,127 @@ give the paths, the cause and the fix.
      - 0 (router and deck)
      - 4,281 in the notched 265.2 x 300.2 die
      - `top_closure.rst`_
+   * - 2026-12-24
+     - trial on 0beff23
+     - ``riu_top``, FIFO entries in bands (three bits a row)
+     - global route (guard stopped it)
+     - not timed
+     - not timed
+     - not timed
+     - 1 edge; channel 99%
+     - not run
+     - not measured
+     - `top_closure.rst`_
+   * - 2026-12-24
+     - trial on 0beff23
+     - the same with a 10% routing reserve over the channel
+     - global route (guard stopped it)
+     - not timed
+     - not timed
+     - not timed
+     - 44 edges
+     - not run
+     - not measured
+     - `top_closure.rst`_
+   * - 2026-12-24
+     - trial on 0beff23
+     - bands and flit bus drivers without repeaters, inserted before global placement
+     - global route (guard stopped it)
+     - +34.1 (clock tree step)
+     - 0
+     - not recorded
+     - 1 edge over ``u_slice3``; channel 85%
+     - not run
+     - not measured
+     - `top_closure.rst`_
+   * - 2026-12-24
+     - trial on 0beff23
+     - bands two bits a row
+     - GDS (slew 438 ps on bus nets)
+     - +53.8 (flow)
+     - 0
+     - +22.6 (flow)
+     - none
+     - 0 (router)
+     - 4,224
+     - `top_closure.rst`_
+   * - 2026-12-24
+     - trial on 0beff23
+     - bands ordered by bus length, bus nets on M6 and M7
+     - GDS
+     - +41.1 (flow)
+     - 0
+     - +22.1 (flow)
+     - none; channel 89.4%
+     - 0 (router)
+     - 4,474
+     - `top_closure.rst`_
+   * - 2026-12-24
+     - trial on 0beff23
+     - repair moving cells, setup margin 80 ps, routed Vt swap
+     - GDS and sign-off slack (check-targets FAIL: ``u_slice0`` scan input budget -27.9 ps)
+     - +56.3 (sign-off)
+     - 0
+     - +20.3 (sign-off)
+     - none
+     - 0 (router)
+     - 4,401
+     - `top_closure.rst`_
+   * - 2026-12-24
+     - trial on 0beff23
+     - repair priced for slack, scan ports held to the slices' budgets, spine groups 15 ps early
+     - GDS and sign-off slack (one bus net at 328.6 ps of slew)
+     - +53.0 (sign-off)
+     - 0
+     - +21.6 (sign-off)
+     - none; channel 87.5%
+     - 0 (router)
+     - 4,315
+     - `top_closure.rst`_
+   * - 2026-12-24
+     - trial on 0beff23
+     - the same, scan ends on M4 to M7
+     - GDS and sign-off slack (71 slew misses)
+     - +83.6 (sign-off)
+     - 0
+     - not recorded
+     - none; channel 88.8%
+     - 0 (router)
+     - 4,324
+     - `top_closure.rst`_
+   * - 2026-12-24
+     - trial on 0beff23
+     - the same, a strip along the leg's west edge instead
+     - GDS and sign-off slack (24 slew misses)
+     - +107.5 (sign-off)
+     - 0
+     - not recorded
+     - none; channel 88.2%
+     - 0 (router)
+     - 4,295
+     - `top_closure.rst`_
+   * - 2026-12-24
+     - 9f7f106
+     - ``riu_top``, the strip kept, bus nets over the slew limit split once
+     - GDS and sign-off (PASS but levels, which needed the slice's own run on this machine; levels, power and ir then PASS)
+     - +107.3 (sign-off)
+     - 0
+     - +21.5 (sign-off)
+     - none; channel 88.2%
+     - 0 (router and deck)
+     - 4,301 in the notched 265.2 x 300.2 die
+     - `top_closure.rst`_
+   * - 2026-12-24
+     - 7c63aec
+     - ``riu_slice``, unchanged layout, signed off again
+     - GDS and sign-off (PASS)
+     - +64.4 (sign-off)
+     - 0
+     - +11.1 (sign-off)
+     - none
+     - 0 (router and deck)
+     - 2,510 in 94.8 x 137.2
+     - `top_closure.rst`_
 
 .. _slice_fd48_scan.rst: slice_fd48_scan.rst
 .. _slice_place_fd40.rst: slice_place_fd40.rst

@@ -1,5 +1,5 @@
 Closure: global-route overflow, the thinnest flat path and slice input hold
-==========================================================================
+===========================================================================
 
 This record starts from the layout of commit 9e6106b (``top_final.rst``),
 on the RTL frozen at 0f7e36a. Layout runs were made on 2026-12-23 at four
@@ -546,7 +546,7 @@ the release run of 6c904de repeated both levels' passes from a fresh clone
 
 
 Fourth pass: room in the channel, the output hold budget, shift timing
-=====================================================================
+======================================================================
 
 This pass starts from the layout of 2290dac and ends on commit 9f7f106 (the
 layout; the records are on 7c63aec, whose changes leave the layout as it
@@ -571,6 +571,150 @@ most used column in that band of x:
 
 .. list-table::
    :header-rows: 1
+
+   * - x (um)
+     - 2290dac first route M2
+     - 2290dac first route M4
+     - 2290dac first route M6
+     - 2290dac after repair M2
+     - 2290dac after repair M4
+     - 2290dac after repair M6
+     - 9f7f106 first route M2
+     - 9f7f106 first route M4
+     - 9f7f106 first route M6
+     - 9f7f106 after repair M2
+     - 9f7f106 after repair M4
+     - 9f7f106 after repair M6
+   * - 0 to 20
+     - 45%
+     - 42%
+     - 36%
+     - 46%
+     - 42%
+     - 35%
+     - 45%
+     - 41%
+     - 36%
+     - 45%
+     - 41%
+     - 36%
+   * - 20 to 40
+     - 66%
+     - 59%
+     - 50%
+     - 66%
+     - 59%
+     - 50%
+     - 61%
+     - 55%
+     - 46%
+     - 61%
+     - 54%
+     - 47%
+   * - 40 to 60
+     - 84%
+     - 81%
+     - 78%
+     - 84%
+     - 81%
+     - 78%
+     - 83%
+     - 84%
+     - 82%
+     - 84%
+     - 84%
+     - 81%
+   * - 60 to 80
+     - 96%
+     - 96%
+     - 94%
+     - 96%
+     - 96%
+     - 94%
+     - 86%
+     - 81%
+     - 83%
+     - 87%
+     - 81%
+     - 83%
+   * - 80 to 100
+     - 99%
+     - 98%
+     - 95%
+     - 99%
+     - 98%
+     - 96%
+     - 80%
+     - 77%
+     - 79%
+     - 80%
+     - 77%
+     - 78%
+   * - 100 to 120
+     - 99%
+     - 99%
+     - 98%
+     - 100%
+     - 99%
+     - 98%
+     - 80%
+     - 80%
+     - 80%
+     - 82%
+     - 79%
+     - 81%
+   * - 120 to 140
+     - 100%
+     - 100%
+     - 99%
+     - 100%
+     - 100%
+     - 100%
+     - 79%
+     - 75%
+     - 75%
+     - 79%
+     - 76%
+     - 75%
+   * - 140 to 160
+     - 98%
+     - 99%
+     - 96%
+     - 99%
+     - 99%
+     - 97%
+     - 74%
+     - 68%
+     - 75%
+     - 74%
+     - 68%
+     - 75%
+   * - 160 to 180
+     - 99%
+     - 100%
+     - 96%
+     - 100%
+     - 99%
+     - 98%
+     - 76%
+     - 72%
+     - 88%
+     - 77%
+     - 74%
+     - 88%
+   * - 180 to 200
+     - 100%
+     - 100%
+     - 97%
+     - 100%
+     - 100%
+     - 100%
+     - 71%
+     - 65%
+     - 83%
+     - 73%
+     - 64%
+     - 83%
 
 ::
 
