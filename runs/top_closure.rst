@@ -831,6 +831,16 @@ In the run just before it, the worst path, ``wr1_data[20]`` into
 The output hold budget
 ----------------------
 
+On 2290dac the least margin, ``u_slice1`` ``flit_data[25]`` at SS, was
+captured by an entry of ``u_slice1``'s FIFO that stood at the channel's
+mouth, some 30 um of wire from the pin, with its clock group aimed 35 ps
+before the slices' register mean (``RIU_MERGE_FIFO_LEAD``) and landed within
+5 ps of that aim. The short wire gave the path almost no delay of its own,
+so the margin was what the aim left. In the bands the same bus runs some
+140 um over ``u_slice3`` without a repeater, and the least flit margin at
+each placement is now +89.3, +67.1, +76.7 and +66.1 ps at SS (``u_slice0``
+to ``u_slice3``) and +85.8 ps or more at FF.
+
 With the FIFOs far down the leg, every flit output holds by 77 ps or more
 (SS) and the least margin moved to the register unit's captures of
 ``dir_entry`` and ``rb_rdata``, which stand beside the east slices' pins:
@@ -838,7 +848,11 @@ With the FIFOs far down the leg, every flit output holds by 77 ps or more
 groups now aim 15 ps before the slices' register mean
 (``RIU_SPINE_LEAD`` in ``flow/riu_top/config.mk``), as the FIFO's groups aim
 35 ps before it. That costs the ingress's input paths about 13 ps of setup,
-which the leg's strip gave back. The flow still reads these paths with
+which the leg's strip gave back. The least margin at every placement, in
+both modes at SS and FF, is now +28.7 ps (``u_slice3`` ``dir_entry[22]`` at
+SS; ``check_targets.txt``). Hold buffers over both levels went from 10,095
+(790.9 um2, 5.5% of cell area) on 2290dac to 9,422 (732.0 um2, 5.1%). The
+flow still reads these paths with
 over 100 ps of hold at SS, because the slice's timing view gives its real
 clock-to-output, not its budget, so the budget is checked in flat timing
 only (``make check-targets``).

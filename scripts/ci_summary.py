@@ -16,6 +16,7 @@ EXPECTED = [
     "reset_xcheck",
     "reset_xcheck_bad_input",
     "target_checks_bad_input",
+    "channel_tracks_bad_input",
 ]
 
 out = pathlib.Path(sys.argv[1])

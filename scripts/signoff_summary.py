@@ -5,7 +5,10 @@ import pathlib
 import sys
 
 LEVELS = ["riu_slice", "riu_top"]
-CHECKS = ["scan_shift_slice", "scan_shift_top", "reset_xcheck", "check_targets", "floorplan_check"]
+CHECKS = [
+    "scan_shift_slice", "scan_shift_top", "reset_xcheck", "check_targets", "floorplan_check", "channel_tracks",
+    "shift_timing",
+]
 
 out = pathlib.Path(sys.argv[1])
 passed = 0
