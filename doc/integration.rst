@@ -649,5 +649,5 @@ on the 1.8 mW counted for each SRAM.
    * - longest scan chain
      - 300 flops
      - 284 flops in the spine, 281 in a slice
-     - the scan flush of both levels in the release run of commit 6c904de,
-       on the layout of 2290dac (runs/release_1.1.txt)
+     - the scan flush of both levels in the release run of commit 4bffdc1,
+       on the layout of 9f7f106 (runs/release_1.2.txt)
