@@ -1,6 +1,6 @@
-# Scan shift through every chain of the routed levels, and the four-state reset check
+# Scan shift through every chain of the routed levels, and the reset checks
 
-.PHONY: scan-shift-slice scan-shift-top scan-shift-bad-input reset-xcheck reset-xcheck-bad-input
+.PHONY: scan-shift-slice scan-shift-top scan-shift-bad-input reset-xcheck reset-xcheck-bad-input reset-entry
 
 CHECKS_BUILD ?= $(BUILD)/checks
 SCAN_KIT := $(RIU_PLATFORM_DIR)/verilog/stdcell
@@ -83,3 +83,16 @@ reset-xcheck-bad-input:
 	@grep -m 1 'reset_xcheck: edge [0-9]* after rst_n fell: fence_ready is x' $(RESET_BAD)/sim.log \
 	  || { tail -n 20 $(RESET_BAD)/sim.log; echo "reset-xcheck-bad-input: failed for another reason"; exit 1; }
 	@echo "reset-xcheck-bad-input: fence_pending without reset rejected"
+
+# Reset entry in mid-traffic on the RTL of riu_top. The table and the verdict
+# are printed whether the run passes or not.
+RESET_ENTRY := $(CHECKS_BUILD)/reset_entry
+reset-entry:
+	@rm -rf $(RESET_ENTRY) && mkdir -p $(RESET_ENTRY)
+	@printf '%s\n' $(RESET_MODELS) $(TOP_RTL) tests/reset/reset_entry_tb.sv > $(RESET_ENTRY)/files.f
+	@status=0; $(call simulate,$(RESET_ENTRY)/files.f,reset_entry_tb,$(RESET_ENTRY)/sim.log) || status=$$?; \
+	  grep '^reset_entry:' $(RESET_ENTRY)/sim.log || true; \
+	  if ! grep -qE '^reset_entry: (PASS|FAIL)' $(RESET_ENTRY)/sim.log; then \
+	    tail -n 20 $(RESET_ENTRY)/sim.log; echo "reset-entry: no verdict in the log"; exit 1; fi; \
+	  if [ $$status -ne 0 ] || ! grep -q '^reset_entry: PASS$$' $(RESET_ENTRY)/sim.log; then \
+	    echo "reset-entry: failed, every mismatch is in $(RESET_ENTRY)/sim.log"; exit 1; fi
