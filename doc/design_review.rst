@@ -269,7 +269,11 @@ visible effect at the ports, so it is listed here and not changed.
        nothing is visible at the ports. A link controller that counts its
        own acknowledgments across a reset would see one more taken than the
        unit shows.
-     - No test. ``+test=reset`` sees only the ports.
+     - ``make reset-entry`` (tests/reset/reset_entry_tb.sv) compares, at
+       every edge of 64 resets in mid-traffic, what the units behind each
+       port take with what the port shows. It fails on the RTL of release
+       1.2, on all eight handshakes and not only on acknowledgments
+       (runs/reset_entry.rst), and stays out of CI until the RTL is changed.
 
 Found in release 1.1
 --------------------
