@@ -69,9 +69,15 @@ module riu_top
     slice_rst_n <= {SLICES{reset_stage}};
   end
 
+  // The spine's units enter reset with the synchronizer, at the first edge after rst_n falls, so that they
+  // take and count nothing that their ports, already held by sync_rst_n, no longer show. They leave reset
+  // with the pipeline.
+  logic unit_rst_n;
+  assign unit_rst_n = spine_rst_n & sync_rst_n;
+
   // The registered control outputs are also held low by the synchronizer, so
-  // that no port takes or offers a transfer while rst_n is low, before the
-  // reset reaches the spine through the pipeline.
+  // that no port takes or offers a transfer while rst_n is low, in the cycle in
+  // which it falls too, before the next edge resets the units.
   logic [1:0] wr_ready;
   logic       fence_ready_reg;
   logic       flit_valid_reg;
@@ -130,7 +136,7 @@ module riu_top
 
   riu_ingress u_ingress (
     .core_clk(core_clk),
-    .rst_n(spine_rst_n),
+    .rst_n(unit_rst_n),
     .sweep_done(sweep_done),
     .wr_valid({wr1_valid, wr0_valid}),
     .wr_page({wr1_data[PAGE_BITS-1:0], wr0_data[PAGE_BITS-1:0]}),
@@ -153,7 +159,7 @@ module riu_top
 
   riu_flit_merge u_flit_merge (
     .core_clk(core_clk),
-    .rst_n(spine_rst_n),
+    .rst_n(unit_rst_n),
     .scan_en(scan_en),
     .slice_flit_valid(slice_flit_valid),
     .slice_flit_data(slice_flit_data),
@@ -175,7 +181,7 @@ module riu_top
 
   riu_fence u_fence (
     .core_clk(core_clk),
-    .rst_n(spine_rst_n),
+    .rst_n(unit_rst_n),
     .sweep_done(sweep_done),
     .fence_push(fence_push),
     .push_payload(push_payload),
@@ -203,7 +209,7 @@ module riu_top
 
   riu_regs u_regs (
     .core_clk(core_clk),
-    .rst_n(spine_rst_n),
+    .rst_n(unit_rst_n),
     .sweep_done(sweep_done),
     .reg_req(reg_req),
     .reg_we(reg_we),
