@@ -31,5 +31,7 @@ ci-layout:
 	@scripts/ci_step.sh $(CI_OUT) floorplan_check_bad_input $(MAKE) --no-print-directory floorplan-check-selftest
 	@scripts/ci_step.sh $(CI_OUT) reset_xcheck $(MAKE) --no-print-directory reset-xcheck
 	@scripts/ci_step.sh $(CI_OUT) reset_xcheck_bad_input $(MAKE) --no-print-directory reset-xcheck-bad-input
+	@scripts/ci_step.sh $(CI_OUT) reset_entry $(MAKE) --no-print-directory reset-entry
+	@scripts/ci_step.sh $(CI_OUT) reset_entry_bad_input $(MAKE) --no-print-directory reset-entry-bad-input
 	@scripts/ci_step.sh $(CI_OUT) target_checks_bad_input $(MAKE) --no-print-directory check-targets-bad-input
 	@scripts/ci_step.sh $(CI_OUT) channel_tracks_bad_input $(MAKE) --no-print-directory channel-tracks-bad-input

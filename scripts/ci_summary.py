@@ -15,6 +15,8 @@ EXPECTED = [
     "floorplan_check_bad_input",
     "reset_xcheck",
     "reset_xcheck_bad_input",
+    "reset_entry",
+    "reset_entry_bad_input",
     "target_checks_bad_input",
     "channel_tracks_bad_input",
 ]

@@ -1,6 +1,6 @@
 # Scan shift through every chain of the routed levels, and the reset checks
 
-.PHONY: scan-shift-slice scan-shift-top scan-shift-bad-input reset-xcheck reset-xcheck-bad-input reset-entry
+.PHONY: scan-shift-slice scan-shift-top scan-shift-bad-input reset-xcheck reset-xcheck-bad-input reset-entry reset-entry-bad-input
 
 CHECKS_BUILD ?= $(BUILD)/checks
 SCAN_KIT := $(RIU_PLATFORM_DIR)/verilog/stdcell
@@ -96,3 +96,20 @@ reset-entry:
 	    tail -n 20 $(RESET_ENTRY)/sim.log; echo "reset-entry: no verdict in the log"; exit 1; fi; \
 	  if [ $$status -ne 0 ] || ! grep -q '^reset_entry: PASS$$' $(RESET_ENTRY)/sim.log; then \
 	    echo "reset-entry: failed, every mismatch is in $(RESET_ENTRY)/sim.log"; exit 1; fi
+
+# In the copy the fence unit enters reset through the pipeline, as in release 1.2, so it goes on taking
+# acknowledgments for two edges after the ack port has closed. Those takes must be seen.
+RESET_ENTRY_BAD := $(CHECKS_BUILD)/reset_entry_bad
+reset-entry-bad-input:
+	@rm -rf $(RESET_ENTRY_BAD) && mkdir -p $(RESET_ENTRY_BAD)/rtl
+	sed '/riu_fence u_fence/,/\.rst_n/ s/\.rst_n(unit_rst_n)/.rst_n(spine_rst_n)/' rtl/riu_top.sv > $(RESET_ENTRY_BAD)/rtl/riu_top.sv
+	@! cmp -s rtl/riu_top.sv $(RESET_ENTRY_BAD)/rtl/riu_top.sv || { echo "reset-entry-bad-input: the fence unit's reset is not unit_rst_n in rtl/riu_top.sv"; exit 1; }
+	@printf '%s\n' $(RESET_MODELS) $(patsubst rtl/riu_top.sv,$(RESET_ENTRY_BAD)/rtl/riu_top.sv,$(TOP_RTL)) \
+	  tests/reset/reset_entry_tb.sv > $(RESET_ENTRY_BAD)/files.f
+	@if $(call simulate,$(RESET_ENTRY_BAD)/files.f,reset_entry_tb,$(RESET_ENTRY_BAD)/sim.log); then \
+	  echo "reset-entry-bad-input: the copy without the gate passed"; exit 1; fi
+	@grep -m 1 'reset_entry: ack taken' $(RESET_ENTRY_BAD)/sim.log \
+	  || { tail -n 20 $(RESET_ENTRY_BAD)/sim.log; echo "reset-entry-bad-input: failed for another reason"; exit 1; }
+	@grep -q '^reset_entry: wr0  *[0-9]*  *[0-9]*  *0 ' $(RESET_ENTRY_BAD)/sim.log \
+	  || { echo "reset-entry-bad-input: the write streams failed too, which the copy does not touch"; exit 1; }
+	@echo "reset-entry-bad-input: acknowledgments taken by the fence unit in the pipeline's reset rejected"
