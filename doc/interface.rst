@@ -373,7 +373,19 @@ it is low, and until the directory sweep ends, every ready output
 (``wr0_ready``, ``wr1_ready``, ``fence_ready``, ``ack_ready``) is low,
 ``flit_valid`` and ``cmpl_valid`` are low, and no transfer is taken.
 ``reg_ack`` is low while ``rst_n`` is low, and register requests other than
-``DIR_CMD`` are served once the synchronizer has released the logic. Reset empties every queue, FIFO, skid buffer and open flit, clears
+``DIR_CMD`` are served once the synchronizer has released the logic.
+
+The outputs drop as soon as ``rst_n`` falls, through the synchronizer's
+asynchronous clear. The spine's units (ingress, flit merge, fence and
+registers) reset at the first rising edge after the fall, so nothing that
+arrives at a port from then on is taken or counted. For example, a write
+offered on ``wr0`` in the cycle in which ``rst_n`` falls is not taken, because
+``wr0_ready`` is already low when the edge samples it, and the ingress is in
+reset at that edge. The slices reset two edges later through the reset
+pipeline, and the units leave reset together when the pipeline releases
+them. ``make reset-entry`` checks this at every handshake.
+
+Reset empties every queue, FIFO, skid buffer and open flit, clears
 the filter, every write pointer, overflow mark, sharer union, outstanding
 count, counter register, ``ERROR`` and the directory staging registers, sets
 the flit credit counter to ``FLIT_CREDITS``, and opens epoch 0. After

@@ -300,6 +300,11 @@ The unit has one clock domain and one reset, so there is no reset of one part
 alone and no transfer between clocks. ``rst_n`` is asserted asynchronously
 and released through a two-stage synchronizer in ``riu_reset_sync``. The
 slices get a synchronous reset through a register pipeline from the spine.
+The spine's own units take the pipeline's reset ANDed with the synchronizer's
+output, so they enter reset at the first edge after ``rst_n`` falls, when the
+ports have already closed, and leave it with the pipeline. Without that AND
+they ran on for two edges and took transfers that the ports no longer showed
+(review finding L-1 in doc/design_review.rst).
 ``rst_n`` must be held low for at least 16 cycles with ``core_clk`` running,
 which covers the synchronizer and the reset pipeline to the slices with room
 for added pipeline stages. After release each slice runs the 256-cycle
