@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
-"""Hold the top's abstract and Liberty views to the routed layout and its own timing."""
+"""Hold the top's abstract, and the Liberty views of both levels, to the routed layout and its own timing."""
 
 import argparse
 import bisect
 import csv
 import re
 import sys
+import time
 from pathlib import Path
 
 # A view that follows the layout lands within about a picosecond of it, the error of reading its tables at
@@ -315,61 +316,126 @@ def lookup(templates, table, first, second):
     return interpolate(index_1, column, inputs[variables[0]])
 
 
+def view_pins(lib_path):
+    """The view's templates and its pins by name, with bus bits expanded, and the names of its clock pins."""
+    root = parse_liberty(lib_path)
+    library = root["groups"][0]
+    templates = {group["args"][0]: group for group in library["groups"] if group["name"] == "lu_table_template"}
+    cells = [group for group in library["groups"] if group["name"] == "cell"]
+    if len(cells) != 1:
+        return templates, None, None
+    pins = {}
+    for group in cells[0]["groups"]:
+        if group["name"] == "pin":
+            pins[group["args"][0]] = group
+        elif group["name"] == "bus":
+            # A bit takes the bus's direction where it states none of its own.
+            for bit in group["groups"]:
+                if bit["name"] == "pin":
+                    bit["attributes"] = {**group["attributes"], **bit["attributes"]}
+                    pins[bit["args"][0]] = bit
+    clocks = {name for name, pin in pins.items() if pin["attributes"].get("clock") == "true"}
+    return templates, pins, clocks
+
+
+def view_value(templates, pin, arc, edge, args):
+    """The view's figure for one arc and edge, read as the check reads it, or None where it has no table."""
+    timing_type, early, tables = ARCS[arc]
+    groups = [group for group in pin["groups"] if group["name"] == "timing"
+              and group["attributes"].get("timing_type") == timing_type
+              and group["attributes"].get("related_pin") == args.clock
+              and (early is None or ("sdf_cond" in group["attributes"]) == early)]
+    values = [lookup(templates, table, 0.0, load(pin, edge, args.load))
+              for group in groups for table in group["groups"] if table["name"] == tables[edge]]
+    if not values:
+        return None
+    # The model leaves the on-chip variation off its clock-to-output arcs and keeps it in its checks,
+    # so the integrator's cell derate, the same as the SDC's, applies to the former only.
+    scale = {"output_max": 1 + args.derate, "output_min": 1 - args.derate}.get(arc, 1.0)
+    return (min(values) if arc == "output_min" else max(values)) * scale
+
+
+def margin(arc, difference):
+    """Difference turned so that a negative figure is optimistic: a check or a late delay that the view makes
+    smaller than the routed level, or an early delay that it makes larger."""
+    return -difference if arc == "output_min" else difference
+
+
 def check_liberty(args):
+    compared = []
+    sessions = 0.0
     for corner, lib_path in args.lib:
         arcs_path = dict(args.arcs).get(corner)
         if arcs_path is None:
-            report(False, f"liberty {corner}: no port timing of the routed top given")
+            report(False, f"liberty {args.level} {corner}: no port timing of the routed level given")
             continue
-        root = parse_liberty(lib_path)
-        library = root["groups"][0]
-        templates = {group["args"][0]: group for group in library["groups"] if group["name"] == "lu_table_template"}
-        cells = [group for group in library["groups"] if group["name"] == "cell"]
-        if len(cells) != 1:
-            report(False, f"liberty {corner}: {len(cells)} cells in {lib_path}")
+        templates, pins, clocks = view_pins(lib_path)
+        if pins is None:
+            report(False, f"liberty {args.level} {corner}: not one cell in {lib_path}")
             continue
-        pins = {}
-        for group in cells[0]["groups"]:
-            if group["name"] == "pin":
-                pins[group["args"][0]] = group
-            elif group["name"] == "bus":
-                # A bit takes the bus's direction where it states none of its own.
-                for bit in group["groups"]:
-                    if bit["name"] == "pin":
-                        bit["attributes"] = {**group["attributes"], **bit["attributes"]}
-                        pins[bit["args"][0]] = bit
         with open(arcs_path) as lines:
-            rows = list(csv.DictReader(lines, delimiter="\t"))
-        ports = sorted({row["port"] for row in rows})
-        report(sorted(ports) == sorted(args.ports), f"liberty {corner}: routed timing for {' '.join(args.ports)}")
+            text = lines.read().splitlines()
+        for line in text:
+            found = re.match(r"# (\d+) items in (\d+) s$", line)
+            if found:
+                sessions += float(found.group(2))
+        rows = list(csv.DictReader([line for line in text if not line.startswith("#")], delimiter="\t"))
+        if not rows or not any(re.match(r"# \d+ items in", line) for line in text):
+            report(False, f"liberty {args.level} {corner}: {arcs_path} has no items or did not end")
+            continue
+
+        # Every port of the view but its clock is timed on the routed level, and no other.
+        routed_ports = {row["port"] for row in rows}
+        view_ports = set(pins) - clocks
+        missing = sorted(view_ports - routed_ports)
+        extra = sorted(routed_ports - view_ports)
+        report(not missing and not extra,
+               f"liberty {args.level} {corner}: {len(view_ports)} ports in the view, {len(routed_ports)} timed on the routed level"
+               + (f", not timed: {' '.join(missing[:8])}" if missing else "")
+               + (f", not in the view: {' '.join(extra[:8])}" if extra else ""))
+
+        neither = 0
         for row in rows:
             name, arc, edge = row["port"], row["arc"], row["edge"]
-            label = f"liberty {corner} {name} {arc} {edge}"
-            if row["ps"] == "none":
-                report(False, f"{label}: the routed top has no such path")
-                continue
-            routed = float(row["ps"])
+            label = f"liberty {args.level} {corner} {name} {arc} {edge}"
             pin = pins.get(name)
             if pin is None:
-                report(False, f"{label}: no pin in the view")
                 continue
-            timing_type, early, tables = ARCS[arc]
-            groups = [group for group in pin["groups"] if group["name"] == "timing"
-                      and group["attributes"].get("timing_type") == timing_type
-                      and group["attributes"].get("related_pin") == args.clock
-                      and (early is None or ("sdf_cond" in group["attributes"]) == early)]
-            values = [lookup(templates, table, 0.0, load(pin, edge, args.load))
-                      for group in groups for table in group["groups"] if table["name"] == tables[edge]]
-            if not values:
-                report(False, f"{label}: no {timing_type} arc in the view")
+            view = view_value(templates, pin, arc, edge, args)
+            if row["ps"] == "none":
+                if view is None:
+                    neither += 1
+                else:
+                    report(False, f"{label}: view {view:.2f} ps, and the routed level has no such path")
                 continue
-            # The model leaves the on-chip variation off its clock-to-output arcs and keeps it in its checks,
-            # so the integrator's cell derate, the same as the SDC's, applies to the former only.
-            scale = {"output_max": 1 + args.derate, "output_min": 1 - args.derate}.get(arc, 1.0)
-            view = (min(values) if arc == "output_min" else max(values)) * scale
+            routed = float(row["ps"])
+            if view is None:
+                report(False, f"{label}: no {ARCS[arc][0]} {edge} arc in the view, routed {routed:.2f} ps "
+                              f"({row['startpoint']} to {row['endpoint']})")
+                continue
             difference = view - routed
-            report(abs(difference) <= args.tolerance,
-                   f"{label}: view {view:.2f} ps, routed {routed:.2f} ps, {difference:+.2f} ps ({row['startpoint']} to {row['endpoint']})")
+            text_item = (f"{label}: view {view:.2f} ps, routed {routed:.2f} ps, {difference:+.2f} ps "
+                         f"({row['startpoint']} to {row['endpoint']})")
+            if abs(difference) > args.tolerance:
+                report(False, text_item)
+            compared.append((name.split("[")[0], margin(arc, difference), abs(difference), corner, text_item))
+        items = len(rows)
+        report(True, f"liberty {args.level} {corner}: {items} items, "
+                     f"{items - neither} with a path on the routed level, {neither} with no path and no arc in the view")
+
+    # Worst items of each port group, the most optimistic first
+    groups = sorted({group for group, *_ in compared})
+    print(f"worst items by port group, {args.level}: margin is view less routed, turned so that a negative figure "
+          f"is optimistic; each item must lie within {args.tolerance:g} ps either way")
+    for group in groups:
+        items = sorted((item for item in compared if item[0] == group), key=lambda item: item[1])
+        failed = sum(1 for item in items if item[2] > args.tolerance)
+        widest = max(item[2] for item in items)
+        print(f"  {group}: {len(items)} items, {failed} outside, least margin {items[0][1]:+.2f} ps, "
+              f"widest difference {widest:.2f} ps")
+        for item in items[:args.worst]:
+            print(f"    {item[4]}")
+    print(f"liberty {args.level}: {len(compared)} items compared, routed timing sessions {sessions:.0f} s")
 
 
 def load(pin, edge, external):
@@ -394,12 +460,14 @@ def main():
     parser.add_argument("--open-layers", nargs="*", default=[], help="layers with pins and no obstruction")
     parser.add_argument("--lib", type=pair, nargs="*", default=[], help="CORNER=Liberty view")
     parser.add_argument("--arcs", type=pair, nargs="*", default=[], help="CORNER=port timing from scripts/port_arcs.tcl")
-    parser.add_argument("--ports", nargs="*", default=[], help="ports whose arcs are compared")
+    parser.add_argument("--level", default="riu_top", help="name of the level, for the report")
+    parser.add_argument("--worst", type=int, default=3, help="items listed for each port group")
     parser.add_argument("--clock", default="core_clk")
     parser.add_argument("--load", type=float, default=10.0, help="external load on each output, fF")
     parser.add_argument("--derate", type=float, default=0.05, help="on-chip variation on cell and net delays")
     parser.add_argument("--tolerance", type=float, default=TOLERANCE_PS, help="ps")
     args = parser.parse_args()
+    started = time.monotonic()
 
     if args.only in (None, "lef"):
         if not args.lef or not args.def_path:
@@ -418,7 +486,7 @@ def main():
         else:
             check_liberty(args)
 
-    print(f"check_views: {len(failures)} failed")
+    print(f"check_views: {args.level}, {len(failures)} failed, {time.monotonic() - started:.0f} s")
     sys.exit(1 if failures else 0)
 
 

@@ -124,32 +124,51 @@ $(HANDOFF)/flat_timing/inputs.sha256: $(HANDOFF_WORK)/inputs.sha256
 	done
 	cp $(HANDOFF_FLAT)/inputs.sha256 $@
 
-# Check of the top's own views
-# The routed top is timed in the open timer from its netlist and SPEF, apart from the sessions that wrote the models.
+# Check of the views of both levels
+# Each routed level is timed in the open timer from its netlist and SPEF, apart from the sessions that wrote the
+# models, at every port and corner. The six sessions run side by side, one thread each.
 HANDOFF_ARCS := $(HANDOFF_WORK)/arcs
-HANDOFF_ARC_PORTS := wr0_data[0] fence_valid ack_valid reg_req flit_data[0] cmpl_valid
-HANDOFF_ARC_PORT_WORDS = $(foreach port,$(HANDOFF_ARC_PORTS),'$(port)')
 HANDOFF_STA ?= sta
 CHECK_VIEWS = $(PYTHON) scripts/check_views.py
 CHECK_VIEWS_LEF = --lef $(HANDOFF_TOP)/riu_top.lef --def $(HANDOFF_TOP_FINAL)/riu_top.def \
   --blocked-layers $(HANDOFF_BLOCKED_LAYERS) --open-layers $(HANDOFF_OPEN_LAYERS)
 CHECK_VIEWS_LIBERTY = --lib $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF_TOP)/riu_top_$(corner).lib) \
-  --arcs $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF_ARCS)/$(corner).tsv) --ports $(HANDOFF_ARC_PORT_WORDS)
+  --arcs $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF_ARCS)/riu_top_$(corner).tsv)
+CHECK_VIEWS_SLICE_LIBERTY = --lib $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF_SLICE_VIEWS)/riu_slice_$(corner).lib) \
+  --arcs $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF_ARCS)/riu_slice_$(corner).tsv)
 
-$(HANDOFF_ARCS)/SS.tsv: $(HANDOFF_WORK)/inputs.sha256 scripts/port_arcs.tcl constraints/riu.clock.sdc
+# $(call port_arcs,LEVEL,CORNER,LIBRARIES,NETLIST,SPEF,PORTS WITHOUT HOLD)
+define port_arcs
+RIU_ARC_TOP=$(1) RIU_ARC_LIBS='$(strip $(3))' RIU_ARC_NETLIST=$(4) RIU_ARC_SPEF=$(5) RIU_ARC_NO_HOLD='$(6)' \
+  RIU_ARC_CLOCK_SDC=constraints/riu.clock.sdc RIU_ARC_LOAD=10 RIU_ARC_OUT=$(HANDOFF_ARCS)/$(1)_$(2).tsv \
+  $(HANDOFF_STA) -no_splash -threads 1 -exit scripts/port_arcs.tcl > $(HANDOFF_ARCS)/$(1)_$(2).log 2>&1
+endef
+
+# The top's models were written with the hold of rst_n removed, as its SDC does.
+$(HANDOFF_ARCS)/riu_top_SS.tsv: $(HANDOFF_WORK)/inputs.sha256 scripts/port_arcs.tcl constraints/riu.clock.sdc
 	rm -rf $(@D) && mkdir -p $(@D)
+	pids=''; \
 	$(foreach corner,$(HANDOFF_CORNERS),\
-	  RIU_ARC_LIBS='$(strip $(call flat_libs,$(corner)) $(HANDOFF_SLICE_VIEWS)/riu_slice_$(corner).lib)' \
-	  RIU_ARC_NETLIST=$(HANDOFF_TOP_FINAL)/riu_top.v RIU_ARC_SPEF=$(HANDOFF_TOP_FINAL)/riu_top.spef \
-	  RIU_ARC_CLOCK_SDC=constraints/riu.clock.sdc RIU_ARC_LOAD=10 RIU_ARC_PORTS='$(HANDOFF_ARC_PORTS)' \
-	  RIU_ARC_OUT=$(@D)/$(corner).tsv $(HANDOFF_STA) -no_splash -exit scripts/port_arcs.tcl > $(@D)/$(corner).log 2>&1 \
-	  || { tail -n 20 $(@D)/$(corner).log; exit 1; };)
+	  $(call port_arcs,riu_top,$(corner),$(call flat_libs,$(corner)) $(HANDOFF_SLICE_VIEWS)/riu_slice_$(corner).lib,\
+	    $(HANDOFF_TOP_FINAL)/riu_top.v,$(HANDOFF_TOP_FINAL)/riu_top.spef,rst_n) & pids="$$pids $$!"; \
+	  $(call port_arcs,riu_slice,$(corner),$(call flat_libs,$(corner)),\
+	    $(HANDOFF_SLICE_VIEWS)/riu_slice.v,$(HANDOFF_SLICE_VIEWS)/riu_slice_$(corner).spef,) & pids="$$pids $$!";) \
+	failed=''; for pid in $$pids; do wait $$pid || failed=1; done; \
+	test -z "$$failed" || { tail -n 5 $(@D)/*.log; exit 1; }
+	tail -q -n 1 $(@D)/*.tsv
 
-$(HANDOFF_REPORTS)/check_views.txt: $(HANDOFF_TOP)/riu_top.lef $(HANDOFF_ARCS)/SS.tsv scripts/check_views.py
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_ARCS)/riu_top_$(corner).tsv $(HANDOFF_ARCS)/riu_slice_$(corner).tsv): \
+  $(HANDOFF_ARCS)/riu_top_SS.tsv
+
+# Both levels are checked before either result counts, so that one report holds them.
+$(HANDOFF_REPORTS)/check_views.txt: $(HANDOFF_TOP)/riu_top.lef $(HANDOFF_ARCS)/riu_top_SS.tsv scripts/check_views.py
 	mkdir -p $(@D)
-	$(CHECK_VIEWS) $(CHECK_VIEWS_LEF) $(CHECK_VIEWS_LIBERTY) > $@.new || { cat $@.new; exit 1; }
+	top=0; slice=0; \
+	$(CHECK_VIEWS) --level riu_top $(CHECK_VIEWS_LEF) $(CHECK_VIEWS_LIBERTY) > $@.new || top=1; \
+	$(CHECK_VIEWS) --level riu_slice --only liberty $(CHECK_VIEWS_SLICE_LIBERTY) >> $@.new || slice=1; \
+	test $$top$$slice = 00 || { grep -v '^    ' $@.new; exit 1; }
 	mv $@.new $@
-	grep -c '^PASS' $@ | sed 's/$$/ view checks passed/'
+	grep '^check_views\|^liberty riu' $@
 
 check-views: $(HANDOFF_REPORTS)/check_views.txt
 
@@ -184,14 +203,20 @@ check-views-bad-input: $(HANDOFF_REPORTS)/check_views.txt $(HANDOFF_REPORTS)/sdc
 	  setup && /values\(/ { sub(/values\("[-0-9.]+/, "values(\"900"); pin = 0; setup = 0 } { print }' \
 	  $(HANDOFF_TOP)/riu_top_SS.lib > $(HANDOFF_BAD)/riu_top_SS.lib
 	! cmp -s $(HANDOFF_TOP)/riu_top_SS.lib $(HANDOFF_BAD)/riu_top_SS.lib
+	awk '/pin\("ack_valid"\)/ { pin = 1 } pin && /^      timing\(\) \{$$/ { group = 1; text = "" } \
+	  group { text = text $$0 "\n"; if ($$0 ~ /^      }$$/) { group = 0; if (text ~ /hold_rising/) pin = 0; else printf "%s", text }; next } \
+	  { print }' $(HANDOFF_TOP)/riu_top_SS.lib > $(HANDOFF_BAD)/missing_arc.lib
+	! grep -q hold_rising <(awk '/pin\("ack_valid"\)/ { pin = 1 } pin && /^    }$$/ { exit } pin' $(HANDOFF_BAD)/missing_arc.lib)
 	$(call expect_view_failure,pin_layer,^FAIL pin layers: fence_valid,\
 	  $(CHECK_VIEWS) --only lef $(subst $(HANDOFF_TOP)/riu_top.lef,$(HANDOFF_BAD)/pin_layer.lef,$(CHECK_VIEWS_LEF)))
 	$(call expect_view_failure,size,^FAIL size LEF .270.648,\
 	  $(CHECK_VIEWS) --only lef $(subst $(HANDOFF_TOP)/riu_top.lef,$(HANDOFF_BAD)/size.lef,$(CHECK_VIEWS_LEF)))
 	$(call expect_view_failure,notch,^FAIL notch .* free on every layer: LVTN,\
 	  $(CHECK_VIEWS) --only lef $(subst $(HANDOFF_TOP)/riu_top.lef,$(HANDOFF_VIEWS_RAW)/riu_top.bbox.lef,$(CHECK_VIEWS_LEF)))
-	$(call expect_view_failure,setup_arc,^FAIL liberty SS fence_valid setup rise: view 900.00,\
-	  $(CHECK_VIEWS) --only liberty --lib SS=$(HANDOFF_BAD)/riu_top_SS.lib --arcs SS=$(HANDOFF_ARCS)/SS.tsv --ports $(HANDOFF_ARC_PORT_WORDS))
+	$(call expect_view_failure,setup_arc,^FAIL liberty riu_top SS fence_valid setup rise: view 900.00,\
+	  $(CHECK_VIEWS) --only liberty --lib SS=$(HANDOFF_BAD)/riu_top_SS.lib --arcs SS=$(HANDOFF_ARCS)/riu_top_SS.tsv)
+	$(call expect_view_failure,missing_arc,^FAIL liberty riu_top SS ack_valid hold rise: no hold_rising rise arc in the view,\
+	  $(CHECK_VIEWS) --only liberty --lib SS=$(HANDOFF_BAD)/missing_arc.lib --arcs SS=$(HANDOFF_ARCS)/riu_top_SS.tsv)
 	mkdir -p $(HANDOFF_BAD)/slack
 	cp $(HANDOFF_SLACK)/*.tsv $(HANDOFF_BAD)/slack/
 	awk -F'\t' -v OFS='\t' 'NR == 2 { $$8 = sprintf("%.4f", $$8 + 0.010) } { print }' \
@@ -204,3 +229,4 @@ check-views-bad-input: $(HANDOFF_REPORTS)/check_views.txt $(HANDOFF_REPORTS)/sdc
 	$(call expect_view_failure,stale_flat_timing,^handoff: the flat timing in .* was not run on,\
 	  $(MAKE) --no-print-directory $(HANDOFF_BAD)/out/flat_timing/inputs.sha256 HANDOFF=$(HANDOFF_BAD)/out HANDOFF_FLAT=$(HANDOFF_BAD)/flat)
 	@echo "check-views-bad-input: every broken input was rejected for its own reason"
+
