@@ -1,6 +1,6 @@
 # Hand-off views of riu_top as a hard macro, with the slice's views beside them (included by signoff.mk)
 
-.PHONY: handoff-views check-views check-views-bad-input
+.PHONY: handoff-views check-views check-views-bad-input check-views-full-adder
 
 # Inputs: the built layout, views, flat timing and sign-off report, unless pointed elsewhere
 HANDOFF_TOP_FINAL ?= $(TOP_FINAL)
@@ -230,3 +230,20 @@ check-views-bad-input: $(HANDOFF_REPORTS)/check_views.txt $(HANDOFF_REPORTS)/sdc
 	  $(MAKE) --no-print-directory $(HANDOFF_BAD)/out/flat_timing/inputs.sha256 HANDOFF=$(HANDOFF_BAD)/out HANDOFF_FLAT=$(HANDOFF_BAD)/flat)
 	@echo "check-views-bad-input: every broken input was rejected for its own reason"
 
+# The full adder case: a model of one FAx1 between registers and a port, written as the levels' models are,
+# against the same cell timed in the open timer. It fails while the model generator leaves the adder's
+# carry-to-sum arc out of late paths.
+HANDOFF_ADDER := $(BUILD)/full_adder_case
+HANDOFF_ADDER_LIBS = $(call flat_libs,SS)
+
+check-views-full-adder:
+	@rm -rf $(HANDOFF_ADDER) && mkdir -p $(HANDOFF_ADDER)
+	RIU_CASE_LEFS='$(FLAT_LEFS)' RIU_CASE_LIBS='$(strip $(HANDOFF_ADDER_LIBS))' RIU_CASE_NETLIST=tests/cases/fa_arc.v \
+	  RIU_CASE_CLOCK_SDC=constraints/riu.clock.sdc RIU_CASE_MODEL=$(HANDOFF_ADDER)/fa_arc_SS.lib \
+	  $(PNR_TOOL) -no_splash -threads 1 -exit tests/full_adder_model.tcl > $(HANDOFF_ADDER)/model.log 2>&1 \
+	  || { tail -n 20 $(HANDOFF_ADDER)/model.log; exit 1; }
+	RIU_ARC_TOP=fa_arc RIU_ARC_LIBS='$(strip $(HANDOFF_ADDER_LIBS))' RIU_ARC_NETLIST=tests/cases/fa_arc.v RIU_ARC_SPEF= \
+	  RIU_ARC_NO_HOLD= RIU_ARC_CLOCK_SDC=constraints/riu.clock.sdc RIU_ARC_LOAD=10 RIU_ARC_OUT=$(HANDOFF_ADDER)/fa_arc_SS.tsv \
+	  $(HANDOFF_STA) -no_splash -threads 1 -exit scripts/port_arcs.tcl > $(HANDOFF_ADDER)/arcs.log 2>&1 \
+	  || { tail -n 20 $(HANDOFF_ADDER)/arcs.log; exit 1; }
+	$(CHECK_VIEWS) --level fa_arc --only liberty --lib SS=$(HANDOFF_ADDER)/fa_arc_SS.lib --arcs SS=$(HANDOFF_ADDER)/fa_arc_SS.tsv
