@@ -137,27 +137,36 @@ CHECK_VIEWS_LIBERTY = --lib $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HAND
 CHECK_VIEWS_SLICE_LIBERTY = --lib $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF_SLICE_VIEWS)/riu_slice_$(corner).lib) \
   --arcs $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF_ARCS)/riu_slice_$(corner).tsv)
 
-# $(call port_arcs,LEVEL,CORNER,LIBRARIES,NETLIST,SPEF,PORTS WITHOUT HOLD)
+# What each level is timed from, by corner. The top's models were written with the hold of rst_n removed, as
+# its SDC does.
+arc_libs_riu_top = $(call flat_libs,$(1)) $(HANDOFF_SLICE_VIEWS)/riu_slice_$(1).lib
+arc_netlist_riu_top = $(HANDOFF_TOP_FINAL)/riu_top.v
+arc_spef_riu_top = $(HANDOFF_TOP_FINAL)/riu_top.spef
+arc_no_hold_riu_top = rst_n
+arc_libs_riu_slice = $(call flat_libs,$(1))
+arc_netlist_riu_slice = $(HANDOFF_SLICE_VIEWS)/riu_slice.v
+arc_spef_riu_slice = $(HANDOFF_SLICE_VIEWS)/riu_slice_$(1).spef
+arc_no_hold_riu_slice =
+HANDOFF_ARC_LEVELS := riu_top riu_slice
+
+# $(call port_arcs,LEVEL,CORNER)
 define port_arcs
-RIU_ARC_TOP=$(1) RIU_ARC_LIBS='$(strip $(3))' RIU_ARC_NETLIST=$(4) RIU_ARC_SPEF=$(5) RIU_ARC_NO_HOLD='$(6)' \
+RIU_ARC_TOP=$(1) RIU_ARC_LIBS='$(strip $(call arc_libs_$(1),$(2)))' RIU_ARC_NETLIST=$(arc_netlist_$(1)) \
+  RIU_ARC_SPEF=$(call arc_spef_$(1),$(2)) RIU_ARC_NO_HOLD='$(arc_no_hold_$(1))' \
   RIU_ARC_CLOCK_SDC=constraints/riu.clock.sdc RIU_ARC_LOAD=10 RIU_ARC_OUT=$(HANDOFF_ARCS)/$(1)_$(2).tsv \
   $(HANDOFF_STA) -no_splash -threads 1 -exit scripts/port_arcs.tcl > $(HANDOFF_ARCS)/$(1)_$(2).log 2>&1
 endef
 
-# The top's models were written with the hold of rst_n removed, as its SDC does.
 $(HANDOFF_ARCS)/riu_top_SS.tsv: $(HANDOFF_WORK)/inputs.sha256 scripts/port_arcs.tcl constraints/riu.clock.sdc
 	rm -rf $(@D) && mkdir -p $(@D)
 	pids=''; \
-	$(foreach corner,$(HANDOFF_CORNERS),\
-	  $(call port_arcs,riu_top,$(corner),$(call flat_libs,$(corner)) $(HANDOFF_SLICE_VIEWS)/riu_slice_$(corner).lib,\
-	    $(HANDOFF_TOP_FINAL)/riu_top.v,$(HANDOFF_TOP_FINAL)/riu_top.spef,rst_n) & pids="$$pids $$!"; \
-	  $(call port_arcs,riu_slice,$(corner),$(call flat_libs,$(corner)),\
-	    $(HANDOFF_SLICE_VIEWS)/riu_slice.v,$(HANDOFF_SLICE_VIEWS)/riu_slice_$(corner).spef,) & pids="$$pids $$!";) \
+	$(foreach corner,$(HANDOFF_CORNERS),$(foreach level,$(HANDOFF_ARC_LEVELS),$(call port_arcs,$(level),$(corner)) & pids="$$pids $$!"; )) \
 	failed=''; for pid in $$pids; do wait $$pid || failed=1; done; \
 	test -z "$$failed" || { tail -n 5 $(@D)/*.log; exit 1; }
 	tail -q -n 1 $(@D)/*.tsv
 
-$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_ARCS)/riu_top_$(corner).tsv $(HANDOFF_ARCS)/riu_slice_$(corner).tsv): \
+$(filter-out $(HANDOFF_ARCS)/riu_top_SS.tsv,\
+  $(foreach corner,$(HANDOFF_CORNERS),$(foreach level,$(HANDOFF_ARC_LEVELS),$(HANDOFF_ARCS)/$(level)_$(corner).tsv))): \
   $(HANDOFF_ARCS)/riu_top_SS.tsv
 
 # Both levels are checked before either result counts, so that one report holds them.
