@@ -126,7 +126,8 @@ $(HANDOFF)/flat_timing/inputs.sha256: $(HANDOFF_WORK)/inputs.sha256
 
 # Check of the views of both levels
 # Each routed level is timed in the open timer from its netlist and SPEF, apart from the sessions that wrote the
-# models, at every port and corner. The six sessions run side by side, one thread each.
+# models, at every port and corner. The top's three sessions run side by side with the slice's, which follow one
+# another, one thread each.
 HANDOFF_ARCS := $(HANDOFF_WORK)/arcs
 HANDOFF_STA ?= sta
 CHECK_VIEWS = $(PYTHON) scripts/check_views.py
@@ -147,7 +148,6 @@ arc_libs_riu_slice = $(call flat_libs,$(1))
 arc_netlist_riu_slice = $(HANDOFF_SLICE_VIEWS)/riu_slice.v
 arc_spef_riu_slice = $(HANDOFF_SLICE_VIEWS)/riu_slice_$(1).spef
 arc_no_hold_riu_slice =
-HANDOFF_ARC_LEVELS := riu_top riu_slice
 
 # $(call port_arcs,LEVEL,CORNER)
 define port_arcs
@@ -160,13 +160,14 @@ endef
 $(HANDOFF_ARCS)/riu_top_SS.tsv: $(HANDOFF_WORK)/inputs.sha256 scripts/port_arcs.tcl constraints/riu.clock.sdc
 	rm -rf $(@D) && mkdir -p $(@D)
 	pids=''; \
-	$(foreach corner,$(HANDOFF_CORNERS),$(foreach level,$(HANDOFF_ARC_LEVELS),$(call port_arcs,$(level),$(corner)) & pids="$$pids $$!"; )) \
+	$(foreach corner,$(HANDOFF_CORNERS),$(call port_arcs,riu_top,$(corner)) & pids="$$pids $$!"; ) \
+	( $(foreach corner,$(HANDOFF_CORNERS),$(call port_arcs,riu_slice,$(corner)) && ) true ) & pids="$$pids $$!"; \
 	failed=''; for pid in $$pids; do wait $$pid || failed=1; done; \
 	test -z "$$failed" || { tail -n 5 $(@D)/*.log; exit 1; }
 	tail -q -n 1 $(@D)/*.tsv
 
 $(filter-out $(HANDOFF_ARCS)/riu_top_SS.tsv,\
-  $(foreach corner,$(HANDOFF_CORNERS),$(foreach level,$(HANDOFF_ARC_LEVELS),$(HANDOFF_ARCS)/$(level)_$(corner).tsv))): \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_ARCS)/riu_top_$(corner).tsv $(HANDOFF_ARCS)/riu_slice_$(corner).tsv)): \
   $(HANDOFF_ARCS)/riu_top_SS.tsv
 
 # Both levels are checked before either result counts, so that one report holds them.
