@@ -240,9 +240,9 @@ check-views-bad-input: $(HANDOFF_REPORTS)/check_views.txt $(HANDOFF_REPORTS)/sdc
 	  $(MAKE) --no-print-directory $(HANDOFF_BAD)/out/flat_timing/inputs.sha256 HANDOFF=$(HANDOFF_BAD)/out HANDOFF_FLAT=$(HANDOFF_BAD)/flat)
 	@echo "check-views-bad-input: every broken input was rejected for its own reason"
 
-# The full adder case: a model of one FAx1 between registers and a port, written as the levels' models are,
-# against the same cell timed in the open timer. It fails while the model generator leaves the adder's
-# carry-to-sum arc out of late paths.
+# The full adder case: models of two FAx1 between registers and ports, written as the levels' models are,
+# against the same cells timed in the open timer. It fails while the model generator leaves the adder's
+# carry-to-sum arc out of late paths and gives early paths through it more delay than the cell has.
 HANDOFF_ADDER := $(BUILD)/full_adder_case
 HANDOFF_ADDER_LIBS = $(call flat_libs,SS)
 
