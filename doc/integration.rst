@@ -408,6 +408,141 @@ Three things about the models must be known to read them right:
 The ASAP7 extraction rules have one corner, so ``riu_top.spef`` from the
 final report serves all three corners and no SPEF is extracted again.
 
+Full adders in the models
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The top's models are optimistic wherever a port's worst path runs through a
+full adder from its carry output to its sum output (``FAx1`` ``CON`` to
+``SN``). In the ASAP7 Liberty this arc is unusual, because its related pin
+is an output of the cell. ``SN`` has seven timing groups related to
+``CON``: six conditional ones (``combinational_rise`` or
+``combinational_fall`` with a ``when``) and one plain ``combinational``
+group. OpenSTA reads them with the warning "timing group from output port".
+The router's model writer leaves the arc out of every late path, so a setup
+through it is written as if the adder went straight from its input to
+``SN``. On early paths it keeps the arc but gives it more delay than the
+cell has, so a hold through it reads too small.
+
+We traced ``fence_valid``'s rising setup at SS in a session set up as the
+models' own (no driving cell, so the pin sees a 0 ps edge and its 12.5 fF
+of wire and buffer, and an ideal clock source). The routed path and the
+path that the model stands for agree stage by stage up to the adder and after
+it, and the slew at ``SN`` is the same 67.85 ps in both:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - routed (ps)
+     - model (ps)
+   * - port wire to ``input1095`` (``BUFx4``), slew 26.19 ps
+     - 8.67
+     - 8.67
+   * - ``input1095``, then ``_22642_`` (``NAND2x1``) with wires
+     - 59.40
+     - 59.40
+   * - ``_22643_`` (``FAx1``), ``CI`` falling to ``CON`` rising, 1.46 fF
+     - 44.56
+     -
+   * - ``_22643_``, ``CON`` rising to ``SN`` falling
+     - 37.22
+     -
+   * - ``_22643_``, ``CI`` falling to ``SN`` falling
+     -
+     - 68.45
+   * - hold buffers, ``AOI21x1`` and wires to ``u_ingress.fence_ready`` D
+     - 245.86
+     - 245.86
+   * - arrival at D
+     - 395.71
+     - 382.38
+   * - clock at the register, less the setup time of 27.52 ps
+     - 371.20
+     - 371.20
+   * - setup arc
+     - 24.51
+     - 11.18
+
+The model's figure is exactly the routed top's with the ``CON`` to ``SN``
+arc of ``_22643_`` disabled, and a model written with that arc disabled is
+the same file byte for byte. The arc costs 13.33 ps at SS. On the top,
+input transitions of 0, 20, 80 and 320 ps on the port left the model as it
+was. On the small case below, so did a ``BUFx4`` driving cell, loads on the
+outputs and the carry net, the clock's transition and the router's own
+timing settings (tools/log/timing_model.txt).
+
+The same fault shows on the early side at ``wr0_data``. The page hash folds
+the page bits through full adders whose carry outputs are left open, and
+the fastest path from a bit runs into the adder's ``B`` and out through
+``CON`` and ``SN``. There the model's hold is up to 8.46 ps too small at SS
+(``wr0_data[36]``: 240.56 ps in the model, 249.02 ps routed). With every
+adder's ``CON`` to ``SN`` arc disabled the model gives 237.67 ps, so the
+writer does use the arc on early paths, with too much delay.
+
+``tests/cases/fa_arc.v`` shows both faults on nine cells, and ``make
+check-views-full-adder`` checks its model as the levels' models are
+checked. At SS the model reads ``carry_in``'s setup as 77.96 ps for both
+edges, against 97.37 ps (rise) and 92.08 ps (fall) in OpenSTA, and
+``addend_in``'s falling hold as -48.78 ps against -41.83 ps. The target fails
+for as long as the model writer does.
+
+No setting of the writer mends this, so the fix is in the netlist: no
+``FAx1`` on a path from a port to its first register, for example by
+keeping the cell out of the spine's ingress in synthesis. That changes the
+layout, and it has not been made. The slice has six ``FAx1``, and its
+models hold every port within 0.51 ps.
+
+Until the layout changes, an integrator should use the routed figures of
+the items that fail (below) in place of the model's. All of them are inputs
+of the spine's ingress.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - item
+     - model (ps)
+     - routed (ps)
+   * - SS
+     - ``fence_valid`` setup, rising
+     - 11.18
+     - 24.48
+   * - TT
+     - ``fence_valid`` setup, rising
+     - -11.51
+     - -3.28
+   * - FF
+     - ``fence_valid`` setup, rising
+     - -18.04
+     - -12.75
+   * - SS
+     - ``wr0_data[36]`` hold, rising
+     - 240.56
+     - 249.02
+   * - SS
+     - ``wr0_data[32]`` hold, rising
+     - 233.53
+     - 239.83
+   * - SS
+     - ``wr0_data[37]`` hold, falling
+     - 223.12
+     - 228.89
+   * - SS
+     - ``wr0_data[6]`` hold, falling
+     - 240.00
+     - 245.17
+   * - TT
+     - ``wr0_data[37]`` hold, falling
+     - 167.80
+     - 173.80
+   * - TT
+     - ``wr0_data[36]`` hold, rising
+     - 181.34
+     - 187.23
+
+Other hash inputs pass the check but share the cause: ``wr1_data[36]``'s
+hold at SS is 4.92 ps too small.
+
 Standalone constraints
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -522,40 +657,68 @@ Checks of the views
 fails unless it passes. The abstract is compared with the routed DEF in
 size, pin names, each pin's layers and shapes, the empty notch, the blocked
 layers M1 to M8, and the open M9, whose every supply wire must lie within
-the pins. For the models, OpenSTA times the routed top from its netlist and
-SPEF at each corner (``scripts/port_arcs.tcl``). The ports are at zero delay
-from an ideal clock edge, with no driving cell, 10 fF on the outputs and no
-uncertainty. The setup and hold arcs of ``wr0_data[0]``, ``fence_valid``,
-``ack_valid`` and ``reg_req``, and the late and early clock-to-output of
-``flit_data[0]`` and ``cmpl_valid``, each for a rising and a falling port,
-must match the model's tables within 5 ps. The tables are read at zero slew
-and at the load described above. A faithful model lands within about a
-picosecond, the error of reading between two table points, and 5 ps stays
-under the 8 ps hold uncertainty. 5% of a 700 ps clock-to-output arc would
-have let 35 ps through. In the hand-off run on 9f7f106, 87 of the 90 items
-passed. The three that failed are the setup arc of ``fence_valid`` for a
-rising port at each corner, where the model is optimistic by 13.3 ps at SS,
-8.2 ps at TT and 5.3 ps at FF (11.18 ps in the SS model against 24.48 ps on
-the routed top). The worst routed path of that arc runs through a full
-adder from one of its outputs to the other (``FAx1`` ``CON`` to ``SN``),
-the only arc of this kind among the six ports, and the router's timer and
-OpenSTA both give the routed figure; why the model leaves out that part was
-not traced. The falling arc of the same port agrees within 0.05 ps. Until it
-is mended, an integrator should take ``fence_valid``'s setup as 24.5 ps at
-SS, 0 ps at TT (the routed -3.3 ps) and 0 ps at FF, and ``make handoff``
-stops before writing ``MANIFEST.tsv``. Every other item lies within 0.7 ps.
+the pins.
 
-``make check-views-bad-input`` runs the checks on broken copies, and each must fail for
-its own reason. The copies are a LEF with ``fence_valid`` moved from M6 to
-M4, a LEF 5.4 um wider, the tool's own abstract with the notch blocked, an SS
-model whose ``fence_valid`` setup is 900 ps, a written SDC that reads 10 ps
-more output slack than the committed one, and flat timing of another netlist.
-All six were rejected.
+The models of both levels are compared with their routed layouts at every
+port. OpenSTA times each level from its netlist and SPEF at SS, TT and FF
+(``scripts/port_arcs.tcl``). The ports are at zero delay from an ideal clock
+edge, with no driving cell, 10 fF on the outputs and no uncertainty. Every
+input gives its setup and hold and every output its late and early
+clock-to-output, each for a rising and a falling port, and each item must
+match the model's table within 5 ps either way. An item that one side has
+and the other lacks fails too. ``rst_n`` at the top has no hold, because the
+SDC that the models were written from removes it. The tables are read at
+zero slew and at the load described above. A faithful model lands within
+about a picosecond, the error of reading between two table points, and 5 ps
+stays under the 8 ps hold uncertainty. The report lists, for each port group
+(``wr0_data``, ``scan_in`` and so on), its items, how many failed, the least
+margin and the three worst items, where a negative margin is optimistic.
+
+The three top sessions run side by side with the slice's three, which follow
+one another. In the hand-off run on the layout of release 1.2 (commit
+4bffdc1, whose layout is that of 9f7f106) each top session
+took 188 to 196 s and each slice session 30 to 33 s, and the comparison
+took about a second for each level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - ports
+     - items with a path
+     - failed
+     - least margin
+   * - ``riu_top``
+     - 965
+     - 8,739 (2,841 more have neither a path nor an arc)
+     - 9
+     - -13.30 ps (``fence_valid`` setup at SS)
+   * - ``riu_slice``
+     - 463
+     - 5,556
+     - 0
+     - -0.21 ps (``scan_en`` at SS)
+
+Every item that failed is listed above with its figures. Outside
+``fence_valid`` and the write streams' data, no top item is more than
+0.27 ps optimistic, and the widest difference is 3.51 ps (pessimistic, at
+``wr0_valid``).
+
+``make check-views-bad-input`` runs the checks on broken copies, and each
+must fail for its own reason. The copies are a LEF with ``fence_valid``
+moved from M6 to M4, a LEF 5.4 um wider, the tool's own abstract with the
+notch blocked, an SS model whose ``fence_valid`` setup is 900 ps, an SS
+model without ``ack_valid``'s hold arc, a written SDC that reads 10 ps more
+output slack than the committed one, and flat timing of another netlist.
+All seven were rejected.
 
 Not checked: the via shapes on M9 (only the straps' wires are compared with
-the pins), the model's arcs at ports other than the six above, its leakage and
-area, and the abstract in any reader but OpenROAD's. The GDS, DEF, netlist and
-SPEF are copied as signed off.
+the pins), the models at a port slew other than zero, their clock pin's own
+arcs, leakage and area, and the abstract in any reader but OpenROAD's. At
+nonzero slews the model moves less than the routed top does. For
+``fence_valid``'s falling setup at SS, where no adder is involved, the model
+is 2.0 ps under the routed figure at 20 ps, 3.2 ps at 40 ps and 3.8 ps at 80
+and 160 ps. The GDS, DEF, netlist and SPEF are copied as signed off.
 
 Results
 -------
@@ -646,6 +809,12 @@ on the 1.8 mW counted for each SRAM.
      - 0.23% on ``VDD``, 0.15% on ``VSS`` (estimate)
      - sign-off of ``riu_slice`` at commit 7c63aec
        (runs/signoff_riu_slice.txt)
+   * - timing models against the routed levels, every port, SS, TT and FF
+     - 5 ps
+     - 9 of the top's 8,739 items outside, at worst ``fence_valid`` setup
+       13.30 ps and ``wr0_data[36]`` hold 8.46 ps optimistic at SS (full
+       adders). Every slice item within 0.51 ps
+     - ``make handoff`` on the layout of commit 4bffdc1 (runs/handoff.txt)
    * - longest scan chain
      - 300 flops
      - 284 flops in the spine, 281 in a slice
