@@ -323,3 +323,37 @@ weaknesses. None needed an RTL change.
        changed.
      - ``make shift-timing`` and ``make shift-timing-bad-input``
        (runs/shift_timing.rst)
+
+Found in release 1.2
+--------------------
+
+The hand-off of release 1.2 stopped at the check of its timing models. The
+check compared six ports, so it was extended to every port of both levels
+before the cause was traced.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - finding
+     - severity
+     - fix
+     - run or test
+   * - V-1
+     - The top's models are optimistic where a port's worst path runs
+       through a full adder from ``CON`` to ``SN``. The router's model
+       writer leaves that arc out of late paths and times early paths
+       through it too slowly. ``fence_valid``'s rising setup reads 11.18 ps
+       against 24.48 ps routed at SS, and ``wr0_data[36]``'s hold 240.56 ps
+       against 249.02 ps. 9 items fail at the three corners. The slice's
+       models hold every port within 0.51 ps.
+     - serious
+     - Open. No setting of the model writer changes its figures, so the fix
+       is a layout change that keeps ``FAx1`` off the spine's input paths,
+       and it is not made yet. Until then the integration notes give the
+       routed figures of the failing items, and ``make handoff`` stops
+       before ``MANIFEST.tsv``.
+     - ``make check-views`` (every port, both levels) and ``make
+       check-views-full-adder``. A ``make handoff`` on the new layout with
+       ``check_views`` passing closes it (runs/handoff.txt records the
+       run on 4bffdc1's layout that found it).
