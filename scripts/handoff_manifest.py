@@ -29,7 +29,7 @@ CONTENTS = [
     ("flat_timing/*/summary.tsv", "flat timing across both levels, worst slack by kind and boundary"),
     ("flat_timing/*/paths.txt", "flat timing across both levels, worst paths"),
     ("reports/sdc_slack.rst", "worst slack under the standalone SDC against the committed SDC and sign-off"),
-    ("reports/check_views.txt", "check of the top's abstract and timing models against the routed layout"),
+    ("reports/check_views.txt", "check of the top's abstract, and of both levels' timing models at every port, against the routed layouts"),
 ]
 
 
