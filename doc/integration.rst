@@ -427,7 +427,8 @@ We traced ``fence_valid``'s rising setup at SS in a session set up as the
 models' own (no driving cell, so the pin sees a 0 ps edge and its 12.5 fF
 of wire and buffer, and an ideal clock source). The routed path and the
 path that the model stands for agree stage by stage up to the adder and after
-it, and the slew at ``SN`` is the same 67.85 ps in both:
+it, and the slew at ``SN`` is the same 67.85 ps in both. The routed figures
+here are the router's timer's, 0.03 ps above OpenSTA's 24.48 ps.
 
 .. list-table::
    :header-rows: 1
@@ -473,7 +474,7 @@ timing settings (tools/log/timing_model.txt).
 
 The same fault shows on the early side at ``wr0_data``. The page hash folds
 the page bits through full adders whose carry outputs are left open, and
-the fastest path from a bit runs into the adder's ``B`` and out through
+the fastest path from some bits runs into an adder and out through its
 ``CON`` and ``SN``. There the model's hold is up to 8.46 ps too small at SS
 (``wr0_data[36]``: 240.56 ps in the model, 249.02 ps routed). With every
 adder's ``CON`` to ``SN`` arc disabled the model gives 237.67 ps, so the
