@@ -22,7 +22,7 @@ signoff-slice: route-slice views-slice
 	@scripts/ci_step.sh $(SIGNOFF_OUT) riu_slice \
 	  signoff run signoff/riu_slice.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/riu_slice
 
-signoff-top: gds-top
+signoff-top: gds-top synth-top
 	@scripts/ci_step.sh $(SIGNOFF_OUT) riu_top \
 	  signoff run signoff/riu_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/riu_top
 
@@ -30,6 +30,8 @@ signoff-checks:
 	@scripts/ci_step.sh $(SIGNOFF_OUT) scan_shift_slice $(MAKE) --no-print-directory scan-shift-slice
 	@scripts/ci_step.sh $(SIGNOFF_OUT) scan_shift_top $(MAKE) --no-print-directory scan-shift-top
 	@scripts/ci_step.sh $(SIGNOFF_OUT) reset_xcheck $(MAKE) --no-print-directory reset-xcheck
+	@scripts/ci_step.sh $(SIGNOFF_OUT) reset_entry $(MAKE) --no-print-directory reset-entry
+	@scripts/ci_step.sh $(SIGNOFF_OUT) eco_equivalence $(MAKE) --no-print-directory eco-equivalence
 	@scripts/ci_step.sh $(SIGNOFF_OUT) check_targets $(MAKE) --no-print-directory check-targets
 	@scripts/ci_step.sh $(SIGNOFF_OUT) floorplan_check $(MAKE) --no-print-directory floorplan-check
 	@scripts/ci_step.sh $(SIGNOFF_OUT) channel_tracks $(MAKE) --no-print-directory channel-tracks

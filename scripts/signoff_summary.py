@@ -6,7 +6,7 @@ import sys
 
 LEVELS = ["riu_slice", "riu_top"]
 CHECKS = [
-    "scan_shift_slice", "scan_shift_top", "reset_xcheck", "check_targets", "floorplan_check", "channel_tracks",
+    "scan_shift_slice", "scan_shift_top", "reset_xcheck", "reset_entry", "eco_equivalence", "check_targets", "floorplan_check", "channel_tracks",
     "shift_timing",
 ]
 

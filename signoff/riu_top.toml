@@ -157,6 +157,13 @@ sources.VSS = [
   ["M9", 250.000, 154.000], ["M9", 250.000, 156.000], ["M9", 250.000, 158.000],
 ]
 
+# Release 1.3 is the routed layout of release 1.2 with the change of flow/riu_top/eco.tcl made on it.
+[frozen]
+start = "build/riu_top/fill/riu_top.def"
+keep = ["ports", "placement", "pins", "pin_order", "outline"]
+except = ["FILLER_*"]
+reason = "fill is taken out beside the ECO's cells and put back around them once they are placed"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/riu_top.func.sdc"]

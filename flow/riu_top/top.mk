@@ -1,6 +1,6 @@
 # riu_top layout from the floorplan to the GDS, included by the root Makefile
 
-.PHONY: slice-views-top floorplan-top place-top cts-top grt-top route-top gds-top picture-top picture-route-top
+.PHONY: slice-views-top floorplan-top place-top cts-top grt-top route-top eco-top gds-top picture-top picture-route-top
 
 TOP_BUILD := $(abspath $(BUILD))/riu_top
 TOP_RESULTS := $(TOP_BUILD)/results
@@ -8,7 +8,14 @@ TOP_FLOORPLAN := $(TOP_BUILD)/floorplan
 TOP_PLACE := $(TOP_BUILD)/placed
 TOP_REPORTS := $(TOP_BUILD)/reports
 TOP_FLOW_SDC ?= constraints/riu_top.flow.sdc
-TOP_PLACE_NETLIST ?= $(TOP_NETLIST)
+
+# The layout starts from release 1.2's netlist, kept in flow/riu_top/base, and release 1.3's change is made on
+# the routed layout (eco.tcl). make synth-top still synthesizes the RTL, and sign-off compares the two.
+TOP_BASE_NETLIST := $(BUILD)/riu_top/base/riu_top.v
+TOP_PLACE_NETLIST ?= $(TOP_BASE_NETLIST)
+
+$(TOP_BASE_NETLIST): flow/riu_top/base/riu_top.v.gz
+	mkdir -p $(@D) && gzip -dc $< > $@
 
 # Slice views: the slice flow's own once they exist, else an early estimate made here
 TOP_EARLY := $(TOP_BUILD)/early
@@ -109,15 +116,35 @@ $(TOP_FILL)/riu_top.def: $(TOP_BUILD)/route.sha256 $(TOP_GRT)/riu_top.def
 	cp $(TOP_RESULTS)/5_3_fillcell.def $@
 	grep -E 'violations|Total wire length' $(TOP_BUILD)/logs/5_2_route.log | tail -n 3
 
+# Release 1.3's change, made on the routed layout of release 1.2 (flow/riu_top/eco.tcl)
+TOP_ECO ?= $(TOP_BUILD)/eco
+
+$(TOP_BUILD)/eco.sha256: $(TOP_BUILD)/route.sha256 FORCE
+	$(call stamp,$(TOP_BUILD)/route.sha256 flow/riu_top/eco.tcl flow/riu_top/pre_global_route.tcl tools/layout_hooks.tcl,)
+
+$(TOP_ECO)/riu_top.def: $(TOP_BUILD)/eco.sha256 $(TOP_FILL)/riu_top.def
+	rm -rf $(TOP_ECO) && mkdir -p $(TOP_ECO)/results $(TOP_ECO)/logs
+	cp $(TOP_FILL)/riu_top.odb $(TOP_ECO)/results/5_4_eco_in.odb
+	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO)/results/
+	$(TOP_FLOW) RESULTS_DIR=$(TOP_ECO)/results LOG_DIR=$(TOP_ECO)/logs REPORTS_DIR=$(TOP_ECO)/reports \
+	  OBJECTS_DIR=$(TOP_ECO)/objects run RUN_SCRIPT=$(abspath flow/riu_top/eco.tcl) RUN_LOG_NAME_STEM=eco \
+	  RIU_FLOW_DIR=$(abspath flow/riu_top) RIU_ECO_RECORD=$(TOP_ECO)/eco.tsv
+	cp $(TOP_ECO)/results/5_4_eco.odb $(TOP_ECO)/riu_top.odb
+	cp $(TOP_ECO)/results/5_4_eco.def $@
+	cp $(TOP_ECO)/results/5_4_eco.odb $(TOP_RESULTS)/5_route.odb
+	cat $(TOP_ECO)/eco.tsv
+
+eco-top: $(TOP_ECO)/riu_top.def
+
 # Final database, extraction and the GDS with the slices' own layout merged in
 # The GDS needs the slice's routed views and layout, so it is never made on the early abstract.
 TOP_FINAL := $(TOP_BUILD)/final
 
-$(TOP_BUILD)/final.sha256: $(TOP_BUILD)/route.sha256 FORCE
-	$(call stamp,$(TOP_BUILD)/route.sha256 $(wildcard $(SLICE_FINAL)/riu_slice.gds) \
+$(TOP_BUILD)/final.sha256: $(TOP_BUILD)/eco.sha256 FORCE
+	$(call stamp,$(TOP_BUILD)/eco.sha256 $(wildcard $(SLICE_FINAL)/riu_slice.gds) \
 	  flow/riu_top/pre_final_report.tcl flow/riu_top/post_final_report.tcl,)
 
-$(TOP_FINAL)/riu_top.gds: $(TOP_BUILD)/final.sha256 $(TOP_FILL)/riu_top.def
+$(TOP_FINAL)/riu_top.gds: $(TOP_BUILD)/final.sha256 $(TOP_ECO)/riu_top.def
 	@test '$(TOP_SLICE_VIEWS)' = '$(SLICE_VIEWS)' && test -f $(SLICE_FINAL)/riu_slice.gds \
 	  || { echo 'gds-top: the top was laid out on the early slice abstract; run make views-slice first'; exit 1; }
 	rm -rf $(TOP_FINAL) $(TOP_RESULTS)/6_*
