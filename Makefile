@@ -11,6 +11,7 @@ BUILD := build
 .DEFAULT_GOAL := all
 
 include tools/tools.mk
+include tools/equivalence.mk
 include tools/sim.mk
 include flow/common/asap7.mk
 include flow/riu_slice/floorplan.mk
