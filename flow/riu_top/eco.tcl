@@ -52,7 +52,18 @@ foreach inst [$block getInsts] {
   dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
+# Global route as release 1.2 left it
+# Its routed slew repair routes a few nets after the flow's overflow guard, so the ECO is held to the edges over
+# capacity that it finds here, and its own nets must be on none.
 set start [clock seconds]
+source $::env(RIU_COMMON)/guards.tcl
+source $::env(RIU_FLOW_DIR)/channel_tracks.tcl
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $::env(RESULTS_DIR)/5_4_eco_congestion_before.rpt
+lassign [riu_overflow $::env(RESULTS_DIR)/5_4_eco_congestion_before.rpt] edges_before worst_before
+eco_note "global route\tbefore\t$edges_before gcell edges over capacity"
+file delete $::env(RIU_ECO_CHANNEL)
+riu_top_channel_tracks first $::env(RIU_ECO_CHANNEL)
 global_route -start_incremental
 
 # Fan-out trees
@@ -180,6 +191,99 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Full adders on the input ports' paths
+# The router's timing model leaves the adder's arc from CON to SN out of late paths and times it too slowly in
+# early ones, so the top's models were optimistic at the ports whose paths use it (review finding V-1). SN is
+# made here by an XOR and an XNOR of the adder's inputs. An adder whose CON still drives logic stays for it, and
+# one whose CON was open goes.
+proc eco_is_register {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master isBlock] || [regexp {^(SDFH|DFF|ICG|DHL|DLL)} [$master getName]]}]
+}
+
+set adders {}
+set seen {}
+set queue {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] eq "INPUT" && [$bterm getSigType] eq "SIGNAL" && [$bterm getNet] ne "NULL"} {
+    lappend queue [$bterm getNet]
+  }
+}
+while {[llength $queue]} {
+  set net [lindex $queue end]
+  set queue [lreplace $queue end end]
+  foreach sink [eco_sinks $net] {
+    set inst [$sink getInst]
+    if {[dict exists $seen [$inst getName]] || [eco_is_register $inst]} {
+      continue
+    }
+    dict set seen [$inst getName] 1
+    if {[string match FAx1_* [[$inst getMaster] getName]]} {
+      lappend adders $inst
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend queue [$iterm getNet]
+      }
+    }
+  }
+}
+
+set adder_count 0
+foreach adder [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $adders] {
+  set name [$adder getName]
+  set flavour [lindex [split [[$adder getMaster] getName] _] end]
+  set nets {}
+  foreach pin {A B CI CON SN} {
+    dict set nets $pin [[$adder findITerm $pin] getNet]
+  }
+  set sum [dict get $nets SN]
+  if {$sum eq "NULL" || ![llength [eco_sinks $sum]] && ![llength [$sum getBTerms]]} {
+    continue
+  }
+  lassign [$adder getLocation] x y
+  set place [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
+  set index [incr adder_count]
+  set half [odb::dbNet_create $block eco_adder_${index}_half]
+  place_inst -name eco_adder_${index}_xor -cell XOR2x1_ASAP7_75t_$flavour -location $place -status PLACED
+  place_inst -name eco_adder_${index}_sum -cell XNOR2x1_ASAP7_75t_$flavour -location $place -status PLACED
+  set xor [$block findInst eco_adder_${index}_xor]
+  set xnor [$block findInst eco_adder_${index}_sum]
+  set kept {}
+  foreach pin {A B CI SN} {
+    lappend kept [[dict get $nets $pin] isDoNotTouch]
+    [dict get $nets $pin] setDoNotTouch 0
+  }
+  [$adder findITerm SN] disconnect
+  [$xor findITerm A] connect [dict get $nets A]
+  [$xor findITerm B] connect [dict get $nets B]
+  [$xor findITerm Y] connect $half
+  [$xnor findITerm A] connect $half
+  [$xnor findITerm B] connect [dict get $nets CI]
+  [$xnor findITerm Y] connect $sum
+  foreach pin {A B CI SN} flag $kept {
+    [dict get $nets $pin] setDoNotTouch $flag
+  }
+  lappend new_cells $xor $xnor
+  lappend touched_nets [dict get $nets A] [dict get $nets B] [dict get $nets CI] $half $sum
+  set carry [dict get $nets CON]
+  if {$carry eq "NULL" || ![llength [eco_sinks $carry]] && ![llength [$carry getBTerms]]} {
+    eco_note "adder\t$name\t[[$adder getMaster] getName]\tremoved, SN by eco_adder_${index}_xor and _sum"
+    foreach pin {A B CI CON} {
+      if {[dict get $nets $pin] ne "NULL"} {
+        [$adder findITerm $pin] disconnect
+      }
+    }
+    if {$carry ne "NULL" && ![llength [$carry getITerms]]} {
+      odb::dbNet_destroy $carry
+    }
+    odb::dbInst_destroy $adder
+  } else {
+    eco_note "adder\t$name\t[[$adder getMaster] getName]\tkept for CON, SN by eco_adder_${index}_xor and _sum"
+  }
+}
+eco_note "adders\t[llength $adders] on input paths\t$adder_count with SN in use"
+
 # Buffers left with nothing to drive
 set removed_nets {}
 foreach net [lsort -unique $left_nets] {
@@ -247,7 +351,23 @@ foreach name [lsort -unique $touched_nets] {
   }
   lappend rerouted $name
 }
-global_route -end_incremental
+global_route -end_incremental -congestion_report_file $::env(RESULTS_DIR)/5_4_eco_congestion.rpt
+riu_top_channel_tracks repaired $::env(RIU_ECO_CHANNEL)
+lassign [riu_overflow $::env(RESULTS_DIR)/5_4_eco_congestion.rpt] edges worst
+eco_note "global route\tafter\t$edges gcell edges over capacity"
+if {$edges > $edges_before} {
+  error "eco: the global route of the changed nets left $edges edges over capacity, against $edges_before before"
+}
+if {[file exists $::env(RESULTS_DIR)/5_4_eco_congestion.rpt]} {
+  set channel [open $::env(RESULTS_DIR)/5_4_eco_congestion.rpt]
+  set congestion [read $channel]
+  close $channel
+  foreach name $rerouted {
+    if {[string first "net:$name " "$congestion "] >= 0 || [string first "net:$name\n" $congestion] >= 0} {
+      error "eco: changed net $name is on an edge over capacity"
+    }
+  }
+}
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log]
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args OR_SEED -or_seed 1
@@ -311,7 +431,11 @@ foreach inst $hold_cells {
     }
   }
 }
-global_route -end_incremental
+global_route -end_incremental -congestion_report_file $::env(RESULTS_DIR)/5_4_eco_hold_congestion.rpt
+lassign [riu_overflow $::env(RESULTS_DIR)/5_4_eco_hold_congestion.rpt] edges worst
+if {$edges > $edges_before} {
+  error "eco: the global route of the hold buffers left $edges edges over capacity"
+}
 eco_note "hold\t[llength $hold_cells] buffers\t[llength [lsort -unique $repaired]] nets"
 if {[llength $hold_cells]} {
   detailed_route {*}$route_args

@@ -120,7 +120,8 @@ $(TOP_FILL)/riu_top.def: $(TOP_BUILD)/route.sha256 $(TOP_GRT)/riu_top.def
 TOP_ECO ?= $(TOP_BUILD)/eco
 
 $(TOP_BUILD)/eco.sha256: $(TOP_BUILD)/route.sha256 FORCE
-	$(call stamp,$(TOP_BUILD)/route.sha256 flow/riu_top/eco.tcl flow/riu_top/pre_global_route.tcl tools/layout_hooks.tcl,)
+	$(call stamp,$(TOP_BUILD)/route.sha256 flow/riu_top/eco.tcl flow/riu_top/pre_global_route.tcl \
+	  flow/riu_top/channel_tracks.tcl flow/common/guards.tcl tools/layout_hooks.tcl,)
 
 $(TOP_ECO)/riu_top.def: $(TOP_BUILD)/eco.sha256 $(TOP_FILL)/riu_top.def
 	rm -rf $(TOP_ECO) && mkdir -p $(TOP_ECO)/results $(TOP_ECO)/logs
@@ -128,7 +129,8 @@ $(TOP_ECO)/riu_top.def: $(TOP_BUILD)/eco.sha256 $(TOP_FILL)/riu_top.def
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO)/results/
 	$(TOP_FLOW) RESULTS_DIR=$(TOP_ECO)/results LOG_DIR=$(TOP_ECO)/logs REPORTS_DIR=$(TOP_ECO)/reports \
 	  OBJECTS_DIR=$(TOP_ECO)/objects run RUN_SCRIPT=$(abspath flow/riu_top/eco.tcl) RUN_LOG_NAME_STEM=eco \
-	  RIU_FLOW_DIR=$(abspath flow/riu_top) RIU_ECO_RECORD=$(TOP_ECO)/eco.tsv
+	  RIU_FLOW_DIR=$(abspath flow/riu_top) RIU_ECO_RECORD=$(TOP_ECO)/eco.tsv \
+	  RIU_ECO_CHANNEL=$(TOP_ECO)/channel_tracks.tsv
 	cp $(TOP_ECO)/results/5_4_eco.odb $(TOP_ECO)/riu_top.odb
 	cp $(TOP_ECO)/results/5_4_eco.def $@
 	cp $(TOP_ECO)/results/5_4_eco.odb $(TOP_RESULTS)/5_route.odb
