@@ -63,11 +63,11 @@ handshake when its valid, request or credit was high at the first or second
 edge after the fall, or, for flits and completions, when the port showed the
 valid just before the fall.
 
-Result on the current RTL
--------------------------
+Result on release 1.2's RTL
+---------------------------
 
-Run on branch ``l1-bench`` at 8b86186, whose RTL is that of release 1.2
-(4bffdc1, unchanged since), with::
+Run at commit a2a43e0, whose RTL is that of release 1.2 (4bffdc1, unchanged
+since), with::
 
     make reset-entry
 
@@ -169,6 +169,61 @@ passed the check with no mismatch, with every handshake hit (fence 12,
 cmpl 9, flit 34 entries). That copy is not a proposal, only a sign that the
 bench raises nothing in normal traffic or at the release.
 
+Result on release 1.3's RTL
+---------------------------
+
+Release 1.3 makes that change (commit 8c288b7): the four spine units take
+``spine_rst_n & sync_rst_n`` as their reset. ``make reset-entry`` on it, at
+commit 125206b, passes in about 1.2 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - handshake
+     - transfers
+     - entries hit
+     - mismatches
+   * - ``wr0``, ``wr1``
+     - 9,109 and 9,071
+     - 64 each
+     - 0
+   * - ``fence``
+     - 910
+     - 12
+     - 0
+   * - ``ack``
+     - 4,389
+     - 61
+     - 0
+   * - ``cmpl``
+     - 738
+     - 9
+     - 0
+   * - ``reg``
+     - 1,747
+     - 64
+     - 0
+   * - ``flit``
+     - 2,831
+     - 34
+     - 0
+   * - ``credit``
+     - 2,722
+     - 38
+     - 0
+
+The check now runs in CI, with ``make reset-entry-bad-input`` beside it.
+That target runs the bench on a copy of the RTL whose fence unit still takes
+the pipeline's reset, as in release 1.2, and passes only if the bench fails
+there on acknowledgments and not on the write streams. It does, with 119
+acknowledgments taken at edges 1 and 2, 12 completions and 34 flits counted.
+
+With the change the units' own ``rst_n`` inputs fall with the port, so at the
+first two edges after the fall every take is qualified away by the units'
+reset. The check then rests on the units' synchronous reset discarding what
+those edges would have taken, which the RTL's reset branches do and the
+bench does not look at.
+
 Other figures
 -------------
 
@@ -197,4 +252,5 @@ Not checked
 - Verilator gives the same table when run with its error limit raised, but
   the check runs in the simulator only.
 
-The check stays out of CI until the RTL is changed.
+The weakness found after the change is listed above: the check does not look
+at what a unit in reset discards.
