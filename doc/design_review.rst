@@ -251,7 +251,8 @@ Found since
 
 While the bench checks for the fence and reset cases were written, one more
 weakness was found by reading the RTL against the interface. It has no
-visible effect at the ports, so it is listed here and not changed.
+visible effect at the ports. It was first listed and left, and release 1.3
+changes the RTL for it.
 
 .. list-table::
    :header-rows: 1
@@ -269,11 +270,16 @@ visible effect at the ports, so it is listed here and not changed.
        nothing is visible at the ports. A link controller that counts its
        own acknowledgments across a reset would see one more taken than the
        unit shows.
-     - ``make reset-entry`` (tests/reset/reset_entry_tb.sv) compares, at
-       every edge of 64 resets in mid-traffic, what the units behind each
-       port take with what the port shows. It fails on the RTL of release
-       1.2, on all eight handshakes and not only on acknowledgments
-       (runs/reset_entry.rst), and stays out of CI until the RTL is changed.
+     - Closed in release 1.3. ``make reset-entry``
+       (tests/reset/reset_entry_tb.sv) compares, at every edge of 64 resets
+       in mid-traffic, what the units behind each port take with what the
+       port shows. It failed on the RTL of release 1.2 with 490 takes on all
+       eight handshakes, not only on acknowledgments. In commit 8c288b7 the
+       spine's units take ``spine_rst_n & sync_rst_n`` as their reset, and
+       the check passes with none (runs/reset_entry.rst). It runs in CI,
+       with ``make reset-entry-bad-input``. The change was made as an ECO on
+       release 1.2's routed top (runs/eco_1.3.rst), which sign-off of
+       ``riu_top`` at commit 8f3b3b8 passes (runs/signoff_riu_top.txt).
 
 Found in release 1.1
 --------------------
@@ -348,12 +354,16 @@ before the cause was traced.
        against 249.02 ps. 9 items fail at the three corners. The slice's
        models hold every port within 0.51 ps.
      - serious
-     - Open. No setting of the model writer changes its figures, so the fix
-       is a layout change that keeps ``FAx1`` off the spine's input paths,
-       and it is not made yet. Until then the integration notes give the
-       routed figures of the failing items, and ``make handoff`` stops
-       before ``MANIFEST.tsv``.
+     - Closed in release 1.3. No setting of the model writer changes its
+       figures, so the layout was changed instead: the ECO of release 1.3
+       makes the sum of each of the 34 full adders on the input ports'
+       paths with an XOR2 and an XNOR2, and removes the 33 whose carry drove
+       nothing (runs/eco_1.3.rst). ``make handoff`` on that layout passes
+       ``check-views`` at all 8,739 items of the top and 5,556 of the slice,
+       with ``fence_valid`` within 0.69 ps, and writes ``MANIFEST.tsv``
+       (runs/handoff.txt). The writer's own fault stays, and
+       ``make check-views-full-adder`` still shows it on nine cells.
      - ``make check-views`` (every port, both levels) and ``make
-       check-views-full-adder``. A ``make handoff`` on the new layout with
-       ``check_views`` passing closes it (runs/handoff.txt records the
-       run on 4bffdc1's layout that found it).
+       check-views-full-adder``. ``make handoff`` on the layout of 4e7d0d1
+       closed it, and runs/handoff.txt records it beside the run on
+       4bffdc1's layout that found it.

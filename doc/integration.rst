@@ -214,6 +214,13 @@ Register requests other than ``DIR_CMD`` are served within 4 cycles of
 release. A directory access waits for the sweep to end, which ``STATUS`` bit
 5 shows.
 
+When ``rst_n`` falls, the ready and valid outputs drop at once, and the
+spine's units reset at the next rising edge, so no transfer offered from
+then on is taken, and no flit, credit or acknowledgment is counted. The
+slices reset two edges later. Until release 1.3 the spine's units also
+waited those two edges and could take a transfer that the port no longer
+showed (review finding L-1).
+
 Reset forgets every flit in flight. The link controller must share the
 unit's reset, empty its flit buffers with it, and discard acknowledgments for
 flits sent before it. The unit cannot enforce this. A stray acknowledgment
@@ -411,7 +418,7 @@ final report serves all three corners and no SPEF is extracted again.
 Full adders in the models
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The top's models are optimistic wherever a port's worst path runs through a
+The router's models are optimistic wherever a port's worst path runs through a
 full adder from its carry output to its sum output (``FAx1`` ``CON`` to
 ``SN``). In the ASAP7 Liberty this arc is unusual, because its related pin
 is an output of the cell. ``SN`` has seven timing groups related to
@@ -487,15 +494,21 @@ edges, against 97.37 ps (rise) and 92.08 ps (fall) in OpenSTA, and
 ``addend_in``'s falling hold as -48.78 ps against -41.83 ps. The target fails
 for as long as the model writer does.
 
-No setting of the writer mends this, so the fix is in the netlist: no
-``FAx1`` on a path from a port to its first register, for example by
-keeping the cell out of the spine's ingress in synthesis. That changes the
-layout, and it has not been made. The slice has six ``FAx1``, and its
-models hold every port within 0.51 ps.
+No setting of the writer mends this, so the fix is in the netlist. Release
+1.3's ECO (runs/eco_1.3.rst) makes the sum of every full adder on a path
+from an input port to its first register with an XOR2 and an XNOR2 of the
+adder's inputs, 34 adders in all, and removes the 33 whose carry drove
+nothing. No port's path runs through ``CON`` to ``SN`` any more, and on that
+layout the models hold every port of the top within 0.26 ps
+(runs/handoff.txt). ``fence_valid``'s rising setup now reads alike in the
+model and on the routed top. The slice has six ``FAx1``, and its models
+path that the check found wrong, and its models hold every port within
+0.21 ps. A later layout that puts an adder's sum on a port's path again
+would bring the fault back, and ``make check-views`` would fail on it.
 
-Until the layout changes, an integrator should use the routed figures of
-the items that fail (below) in place of the model's. All of them are inputs
-of the spine's ingress.
+On release 1.2's layout (4bffdc1) nine items were outside the check's 5 ps,
+all inputs of the spine's ingress. An integrator who still holds release
+1.2's views should use these routed figures in place of the model's.
 
 .. list-table::
    :header-rows: 1
@@ -541,9 +554,6 @@ of the spine's ingress.
      - 181.34
      - 187.23
 
-Other hash inputs pass the check but share the cause: ``wr1_data[36]``'s
-hold at SS is 4.92 ps too small.
-
 Standalone constraints
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -575,11 +585,11 @@ sign-off figures in ``build/signoff/riu_top/report.json``. Register paths,
 input paths and hold agree with the committed SDC to 0.1 ps. An output path
 loses the reconvergence credit that it earns against a reference pin, so its
 slack reads worse, by up to 26.3 ps (output hold at SS in ``func``); at SS
-in ``func`` that makes an output path, at 0.0595 ns, the worst setup path of
-the written file, against 0.0652 ns for the committed one. The difference
+in ``func`` that makes an output path, at 0.0608 ns, the worst setup path of
+the written file, against 0.0666 ns for the committed one. The difference
 errs to the safe side, and ``scripts/sdc_slack_table.py`` fails if a written
 file ever reads more slack than the committed one. Slack in ns, from the
-hand-off run on the layout of commit 9f7f106
+hand-off run on the layout of commit 4e7d0d1
 (``build/handoff/reports/sdc_slack.rst``, runs/handoff.txt):
 
 .. list-table::
@@ -592,24 +602,24 @@ hand-off run on the layout of commit 9f7f106
      - hold, written SDC
    * - func, SS
      - 0.1073
-     - 0.0595
-     - 0.0545
-     - 0.0543
+     - 0.0608
+     - 0.0544
+     - 0.0544
    * - func, TT
-     - 0.2198
-     - 0.1903
+     - 0.2197
+     - 0.1911
      - 0.0341
      - 0.0344
    * - func, FF
      - 0.2860
-     - 0.2655
+     - 0.2662
      - 0.0215
      - 0.0225
    * - shift, SS
      - 0.4230
      - 0.4170
-     - 0.0545
-     - 0.0543
+     - 0.0544
+     - 0.0544
    * - shift, TT
      - 0.4895
      - 0.4861
@@ -622,9 +632,9 @@ hand-off run on the layout of commit 9f7f106
      - 0.0225
 
 Sign-off extracts the parasitics again, and its SPEF is not the final one.
-On 9f7f106 the committed SDC on the final SPEF reads 0.0652 ns of setup at
-SS in ``func``, 42.1 ps below sign-off's 0.1073 ns; at TT and FF the gap is
-26 and 18 ps. On 9e6106b, timing with sign-off's SPEF in place of the final
+On 4e7d0d1 the committed SDC on the final SPEF reads 0.0666 ns of setup at
+SS in ``func``, 40.7 ps below sign-off's 0.1073 ns; at TT and FF the gap is
+25 and 17 ps. On 9e6106b, timing with sign-off's SPEF in place of the final
 one brought the committed SDC within 0.3 ps of sign-off's setup at SS; that
 comparison was not repeated since, so the gap is not explained here.
 Setup under the written files errs to the safe side of sign-off at every
@@ -676,10 +686,10 @@ stays under the 8 ps hold uncertainty. The report lists, for each port group
 margin and the three worst items, where a negative margin is optimistic.
 
 The three top sessions run side by side with the slice's three, which follow
-one another. In the hand-off run on the layout of release 1.2 (commit
-4bffdc1, whose layout is that of 9f7f106) each top session
-took 188 to 196 s and each slice session 30 to 33 s, and the comparison
-took about a second for each level.
+one another. In the hand-off run on the layout of release 1.3 (commit
+4e7d0d1), beside a sign-off run of the slice, each top session took 166 to
+171 s and each slice session 23 to 26 s, and the comparison took about a
+second for each level.
 
 .. list-table::
    :header-rows: 1
@@ -725,9 +735,10 @@ Results
 -------
 
 Every measured figure of the layout stands here, with the run that made it.
-They are from the layout of commit 9f7f106 on the RTL of 0f7e36a, and each
-is replaced here after a new layout run. The sign-off runs were made on
-commit 7c63aec, whose layout is that of 9f7f106. The slice's layout has not
+They are from the layout of commit 4e7d0d1 (release 1.2's layout with
+release 1.3's ECO, runs/eco_1.3.rst) on the RTL of 8c288b7, and each is
+replaced here after a new layout run. The top's sign-off run was made on
+commit 3a2f5d5 and the slice's on 8f3b3b8. The slice's layout has not
 changed since cf35669.
 Figures marked as estimates rest on the SRAMs' typical-only timing view or
 on the 1.8 mW counted for each SRAM.
@@ -743,25 +754,25 @@ on the 1.8 mW counted for each SRAM.
      - 0
      - +107.3 ps (``u_flit_merge.sent_sharers[0]`` into
        ``u_fence.outstanding[41]``)
-     - sign-off of ``riu_top`` at commit 7c63aec (runs/signoff_riu_top.txt)
+     - sign-off of ``riu_top`` at commit 3a2f5d5 (runs/signoff_riu_top.txt)
    * - hold slack, both modes at FF
      - 0
      - +21.5 ps
-     - sign-off of ``riu_top`` at commit 7c63aec (runs/signoff_riu_top.txt)
+     - sign-off of ``riu_top`` at commit 3a2f5d5 (runs/signoff_riu_top.txt)
    * - output paths against their budgets
      - 0
-     - setup +108.6 ps at SS, hold +69.5 ps at FF
-     - sign-off of ``riu_top`` at commit 7c63aec (runs/signoff_riu_top.txt)
+     - setup +108.5 ps at SS, hold +69.4 ps at FF
+     - sign-off of ``riu_top`` at commit 3a2f5d5 (runs/signoff_riu_top.txt)
    * - flat setup at SS and hold at FF, both levels
      - 0
-     - +77.7 ps and +16.7 ps (+10.3 ps on scan)
-     - ``make check-targets`` on the layout of commit 9f7f106
+     - +90.2 ps and +16.7 ps (+10.4 ps on scan)
+     - ``make check-targets`` on the layout of commit 4e7d0d1
        (runs/check_targets.txt)
    * - slice ports against the slice's budgets, all four placements
      - 0
-     - least margin +28.7 ps (output hold of ``u_slice3`` ``dir_entry[22]``
-       at SS)
-     - ``make check-targets`` on the layout of commit 9f7f106
+     - least margin +26.6 ps (input hold of ``u_slice3`` ``in_entry[24]``
+       at FF)
+     - ``make check-targets`` on the layout of commit 4e7d0d1
        (runs/check_targets.txt)
    * - paths through the SRAMs, inside a slice
      - 0
@@ -772,50 +783,52 @@ on the 1.8 mW counted for each SRAM.
        budgets, as in ``make check-targets``
    * - t_mean, the mean clock arrival at the spine's registers
      -
-     - 413.7 ps at SS, 301.6 ps at TT, 236.0 ps at FF
-     - sign-off of ``riu_top`` at commit 7c63aec (runs/signoff_riu_top.txt), read from its clocks check
+     - 413.8 ps at SS, 301.7 ps at TT, 236.1 ps at FF
+     - sign-off of ``riu_top`` at commit 3a2f5d5 (runs/signoff_riu_top.txt), read from its clocks check
    * - spread of the port registers' clock arrival about t_mean
      - 62.5 ps
-     - 34.5 ps at SS, 24.1 ps at TT, 18.9 ps at FF
-     - sign-off of ``riu_top`` at commit 7c63aec (runs/signoff_riu_top.txt), read from its clocks check
+     - 34.4 ps at SS, 24.8 ps at TT, 19.5 ps at FF
+     - sign-off of ``riu_top`` at commit 3a2f5d5 (runs/signoff_riu_top.txt), read from its clocks check
    * - insertion delay across both levels, SS
      - 595 ps
-     - 503.5 ps
-     - ``make check-targets`` on the layout of commit 9f7f106
+     - 503.1 ps
+     - ``make check-targets`` on the layout of commit 4e7d0d1
        (runs/check_targets.txt)
    * - skew across both levels, SS
      - 100 ps
-     - 71.1 ps
-     - ``make check-targets`` on the layout of commit 9f7f106
+     - 70.8 ps
+     - ``make check-targets`` on the layout of commit 4e7d0d1
        (runs/check_targets.txt)
    * - tap-to-tap skew, SS
      - 25 ps
      - 0.6 ps
-     - ``make check-targets`` on the layout of commit 9f7f106
+     - ``make check-targets`` on the layout of commit 4e7d0d1
        (runs/check_targets.txt)
    * - power at SS, sign-off workload
      -
      - 107.6 mW, of which 104.9 mW in the four slices at 26.2 mW each
        (estimate)
      - sign-off of ``riu_top`` (power, after the slice's run) and of
-       ``riu_slice`` at commit 7c63aec (runs/signoff_riu_top.txt,
+       ``riu_slice`` at commits 3a2f5d5 and 8f3b3b8 (runs/signoff_riu_top.txt,
        runs/signoff_riu_slice.txt)
    * - static drop in the top's grid, SS
      - 2% a rail
      - 1.42% on ``VDD`` (8.96 mV), 1.68% on ``VSS`` (10.6 mV) (estimate)
-     - sign-off of ``riu_top`` at commit 7c63aec, ir after the slice's run
+     - sign-off of ``riu_top`` at commit 3a2f5d5, ir after the slice's run
        (runs/signoff_riu_top.txt)
    * - static drop inside a slice, SS
      - 1% a rail
      - 0.23% on ``VDD``, 0.15% on ``VSS`` (estimate)
-     - sign-off of ``riu_slice`` at commit 7c63aec
+     - sign-off of ``riu_slice`` at commit 8f3b3b8
        (runs/signoff_riu_slice.txt)
    * - timing models against the routed levels, every port, SS, TT and FF
      - 5 ps
-     - 9 of the top's 8,739 items outside, at worst ``fence_valid`` setup
-       13.30 ps and ``wr0_data[36]`` hold 8.46 ps optimistic at SS (full
-       adders). Every slice item within 0.51 ps
-     - ``make handoff`` on the layout of commit 4bffdc1 (runs/handoff.txt)
+     - every item of both levels within, the top's 8,739 at worst 0.26 ps
+       optimistic (``scan_out``) and the slice's 5,556 at worst 0.21 ps
+       (``scan_en``). On release 1.2's layout 9 of the top's items were
+       outside, through full adders, at worst ``fence_valid`` setup 13.30 ps
+     - ``make handoff`` on the layout of commit 4e7d0d1, run at 8f3b3b8
+       (runs/handoff.txt)
    * - longest scan chain
      - 300 flops
      - 284 flops in the spine, 281 in a slice

@@ -395,6 +395,44 @@ give the paths, the cause and the fix.
      - 2,510 in 94.8 x 137.2
      - `top_closure.rst`_
 
+   * - 2026-12-24
+     - 47956d7
+     - ``riu_top``, release 1.3's reset gate alone, ECO on release 1.2's
+       routed layout (superseded by the next row)
+     - ECO routed, not signed off
+     - +39.4 (flow)
+     - 0
+     - +22.5 (flow)
+     - no edge added; 3 before and after
+     - 0 (router)
+     - 2 cells added to release 1.2's
+     - `eco_1.3.rst`_
+   * - 2026-12-24
+     - 4e7d0d1
+     - ``riu_top``, release 1.3's ECO: the reset gate and the sums of 34
+       full adders on the input paths
+     - GDS and sign-off on 3a2f5d5 (PASS but levels, which needed the
+       slice's run after the RTL change; levels, power and ir then PASS)
+     - +107.3 (sign-off)
+     - 0
+     - +21.5 (sign-off)
+     - no edge added; 3 before and after; channel 89.4%
+     - 0 (router and deck)
+     - 4,306 in the notched 265.2 x 300.2 die
+     - `eco_1.3.rst`_
+   * - 2026-12-24
+     - 8f3b3b8
+     - ``riu_slice``, unchanged layout, signed off again after the RTL change
+     - GDS and sign-off (PASS)
+     - +64.4 (sign-off)
+     - 0
+     - +11.1 (sign-off)
+     - none
+     - 0 (router and deck)
+     - 2,510 in 94.8 x 137.2
+     - `eco_1.3.rst`_
+
+.. _eco_1.3.rst: eco_1.3.rst
 .. _slice_fd48_scan.rst: slice_fd48_scan.rst
 .. _slice_place_fd40.rst: slice_place_fd40.rst
 .. _slice_place_fd48.rst: slice_place_fd48.rst
@@ -409,6 +447,7 @@ give the paths, the cause and the fix.
 The cell counts at first synthesis, and the choice of ``FILTER_DEPTH`` that
 follows from them, are in `cell_counts.rst <cell_counts.rst>`_.
 
-The RTL is frozen at commit 0f7e36a. Every run from 2026-12-23 on in this
-table is on that RTL, and a later change to ``rtl/`` needs a reason from a
-report, a review or a failing test.
+The RTL was frozen at commit 0f7e36a, and every run from 2026-12-23 to the
+sign-off on 7c63aec in this table is on that RTL. The runs of release 1.3
+are on the RTL of 8c288b7, changed for review finding L-1. A later change to
+``rtl/`` needs a reason from a report, a review or a failing test.
