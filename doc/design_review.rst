@@ -279,7 +279,7 @@ changes the RTL for it.
        the check passes with none (runs/reset_entry.rst). It runs in CI,
        with ``make reset-entry-bad-input``. The change was made as an ECO on
        release 1.2's routed top (runs/eco_1.3.rst), which sign-off of
-       ``riu_top`` at commit 8f3b3b8 passes (runs/signoff_riu_top.txt).
+       ``riu_top`` at commit 3a2f5d5 passes (runs/signoff_riu_top.txt).
 
 Found in release 1.1
 --------------------
