@@ -70,6 +70,13 @@ of the same script before it, and from sign-off's ``frozen`` check at commit
      - +39.4 ps before, +40.6 ps after
    * - hold, FF (the flow's timing)
      - +22.5 ps before and after
+   * - setup at SS and hold at FF, sign-off
+     - +107.3 and +21.5 ps before (release 1.2, runs/release_1.2.txt), +107.3
+       and +21.5 ps after (``riu_top`` at 3a2f5d5, runs/signoff_riu_top.txt);
+       the worst paths did not change
+   * - flat setup at SS and hold at FF (``make check-targets``)
+     - +77.7 and +16.7 ps before, +90.2 and +16.7 ps after; the worst setup
+       path before ran from ``wr1_data[18]`` through the page hash's adders
    * - paths through the new gate
      - setup +148.5 ps at SS, hold +48.5 ps at FF
    * - global route, edges over capacity
