@@ -433,6 +433,10 @@ give the paths, the cause and the fix.
      - `eco_1.3.rst`_
 
 .. _eco_1.3.rst: eco_1.3.rst
+
+Release 1.3 (commit 5ea7a1a) was run again from a fresh clone with ``make
+signoff SIGNOFF_FLAGS=--release``, with the same DEFs and every check
+passing (`release_1.3.txt <release_1.3.txt>`_).
 .. _slice_fd48_scan.rst: slice_fd48_scan.rst
 .. _slice_place_fd40.rst: slice_place_fd40.rst
 .. _slice_place_fd48.rst: slice_place_fd48.rst
