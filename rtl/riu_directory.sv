@@ -9,6 +9,7 @@ module riu_directory
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   // E2 item
   input  logic                  access_valid,
@@ -90,6 +91,7 @@ module riu_directory
 
     riu_sram_256x64 u_sram (
       .clk(clk),
+      .test_enable(scan_en),
       .chip_enable(sram_enable[way]),
       .write_enable(sram_write[way]),
       .address(sram_address),

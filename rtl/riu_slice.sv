@@ -149,6 +149,7 @@ module riu_slice
   riu_directory u_directory (
     .clk(core_clk),
     .rst_n(reset_n_q),
+    .scan_en(scan_en),
     .access_valid(e2_valid_q),
     .access_kind(e2_kind_q),
     .access_page(e2_page_q),
@@ -198,6 +199,7 @@ module riu_slice
   riu_writeset u_writeset (
     .clk(core_clk),
     .rst_n(reset_n_q),
+    .scan_en(scan_en),
     .log_write(e4_log),
     .close_epoch(e4_fence),
     .log_page(e4_page_q),

@@ -1,6 +1,7 @@
-// 256x64 single-port SRAM wrapper, registered read
+// 256x64 single-port SRAM wrapper, registered read, clocked only when enabled
 module riu_sram_256x64 (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        chip_enable,
   input  logic        write_enable,
   input  logic [7:0]  address,
@@ -8,12 +9,22 @@ module riu_sram_256x64 (
   output logic [63:0] read_data
 );
 
+  logic macro_clk;
+
+  // The macro's view charges its clock pin on every edge, enabled or not.
+  riu_clock_gate u_gate (
+    .clk(clk),
+    .enable(chip_enable),
+    .test_enable(test_enable),
+    .gated_clk(macro_clk)
+  );
+
   fakeram_256x64 u_macro (
     .rd_out(read_data),
     .addr_in(address),
     .we_in(write_enable),
     .wd_in(write_data),
-    .clk(clk),
+    .clk(macro_clk),
     .ce_in(chip_enable)
   );
 

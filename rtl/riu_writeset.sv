@@ -9,6 +9,7 @@ module riu_writeset
 (
   input  logic                               clk,
   input  logic                               rst_n,
+  input  logic                               scan_en,
 
   // E4 item
   input  logic                               log_write,
@@ -138,6 +139,7 @@ module riu_writeset
 
     riu_sram_256x64 u_sram (
       .clk(clk),
+      .test_enable(scan_en),
       .chip_enable(sram_enable[epoch]),
       .write_enable(write_enable_q[epoch]),
       .address(sram_address[epoch]),
