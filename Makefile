@@ -100,7 +100,7 @@ $(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_BUILD)/floorplan.sha256
 	$(PYTHON) scripts/floorplan.py --netlist $(SLICE_NETLIST) --top riu_slice --lef $(SLICE_LEFS) \
 	  --sram $(RIU_SRAM) --utilization $(RIU_UTILIZATION) --halo-x $(RIU_HALO_X) --halo-y $(RIU_HALO_Y) \
 	  --sram-gap $(RIU_SRAM_GAP) --margin $(RIU_CORE_MARGIN) --near-ports $(RIU_SRAM_NEAR_PORTS) \
-	  --out $(SLICE_FLOORPLAN)
+	  --core-width $(RIU_CORE_WIDTH) --out $(SLICE_FLOORPLAN)
 	mkdir -p $(SLICE_RESULTS)
 	cp $(SLICE_NETLIST) $(SLICE_RESULTS)/1_2_yosys.v
 	echo 'source $(abspath $(SLICE_SDC))' > $(SLICE_RESULTS)/1_2_yosys.sdc

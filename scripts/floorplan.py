@@ -117,6 +117,8 @@ def main():
     parser.add_argument("--sram-gap", type=float, required=True)
     parser.add_argument("--margin", type=float, required=True)
     parser.add_argument("--near-ports", required=True)
+    parser.add_argument("--core-width", type=float,
+                        help="the frozen core width in um, kept whatever the netlist's area gives")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -164,6 +166,9 @@ def main():
     tap_area = rows * (2 + logic_width / 50.0) * macros["TAPCELL_ASAP7_75t_R"]["size"][0] * ROW_HEIGHT
     placed_area = cell_area + scan_extra + tap_area + sram_area
     core_width = snap_up(placed_area / utilization / core_height, SITE_WIDTH)
+    if args.core_width:
+        print(f"floorplan: core width {args.core_width:.3f} um frozen, {core_width:.3f} um from the netlist's area")
+        core_width = args.core_width
     core_x0 = args.margin
     core_y0 = args.margin
     core_x1 = core_x0 + core_width

@@ -26,30 +26,31 @@ proc riu_register_tree {root} {
   return [dict values $tree]
 }
 
-# SRAM clocks onto the register tree
-# Each SRAM gets a buffer of its own, tapped from whichever tree net near it
-# brings its edge closest to RIU_SRAM_CLOCK_LEAD ps (slow corner) ahead of the
-# registers. The early edge covers most of the 50 ps of hold that the SRAM
-# inputs need, which would otherwise take several hold buffers an input.
+# SRAM clock gates onto the register tree
+# Each SRAM's clock gate is tapped from whichever tree net near it brings the
+# SRAM's edge closest to RIU_SRAM_CLOCK_LEAD ps (slow corner) ahead of the
+# registers, and is placed at the tap. The early edge covers most of the 50 ps
+# of hold that the SRAM inputs need, which would otherwise take several hold
+# buffers an input.
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set corner [lindex [lmap scene [sta::scenes] {$scene name}] 0]
-set buffer_cell [lindex $::env(CTS_BUF_LIST) 0]
 set reach 40.0
 
 set register_times [dict values [riu_clock_arrivals [all_registers -clock_pins] $corner]]
 set aim [expr {[tcl::mathop::+ {*}$register_times] / [llength $register_times] - $::env(RIU_SRAM_CLOCK_LEAD)}]
 set tree {}
-foreach root_name [lsort -unique [lmap entry $::riu_sram_clocks {lindex $entry 1}]] {
+foreach root_name [lsort -unique [lmap entry $::riu_sram_clocks {lindex $entry 2}]] {
   dict set tree $root_name [riu_register_tree [$block findNet $root_name]]
 }
 
 foreach entry $::riu_sram_clocks {
-  lassign $entry name root_name
-  set clock_pin [[$block findInst $name] findITerm clk]
-  lassign [$clock_pin getAvgXY] found pin_x pin_y
+  lassign $entry name gate_name root_name
+  set gate [$block findInst $gate_name]
+  set input [$gate findITerm CLK]
+  lassign [[[$block findInst $name] findITerm clk] getAvgXY] found pin_x pin_y
 
-  # tree nets by their pin nearest the SRAM clock pin, where the buffer goes
+  # tree nets by their pin nearest the SRAM clock pin, where the gate goes
   set taps {}
   foreach net [dict get $tree $root_name] {
     if {[$net getFirstOutput] == "NULL"} {
@@ -68,13 +69,6 @@ foreach entry $::riu_sram_clocks {
   set closest [tcl::mathfunc::min {*}[lmap tap $taps {lindex $tap 1}]]
   set window [expr {max($reach, $closest + 20.0)}]
 
-  set first [lindex [lsort -real -index 1 $taps] 0]
-  $clock_pin connect [lindex $first 0]
-  set buffer [insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins $name/clk] \
-    -buffer_name sram_clock -net_name sram_clock]
-  set buffer_inst [$block findInst [get_full_name $buffer]]
-  set input [$buffer_inst findITerm A]
-
   set best {}
   foreach tap $taps {
     lassign $tap net distance x y
@@ -83,7 +77,7 @@ foreach entry $::riu_sram_clocks {
     }
     $input disconnect
     $input connect $net
-    $buffer_inst setLocation $x $y
+    $gate setLocation $x $y
     estimate_parasitics -placement
     set arrival [lindex [dict values [riu_clock_arrivals [get_pins $name/clk] $corner]] 0]
     if {$best == "" || abs($arrival - $aim) < abs([lindex $best 1] - $aim)} {
@@ -93,9 +87,9 @@ foreach entry $::riu_sram_clocks {
   lassign $best net arrival distance x y
   $input disconnect
   $input connect $net
-  $buffer_inst setLocation $x $y
+  $gate setLocation $x $y
   puts [format "Clock tree: %s/clk by %s on %s, %.1f um away, %.1f ps against an aim of %.1f ps" \
-    $name [$buffer_inst getName] [$net getName] $distance $arrival $aim]
+    $name $gate_name [$net getName] $distance $arrival $aim]
 }
 estimate_parasitics -placement
 detailed_placement
