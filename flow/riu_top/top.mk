@@ -17,18 +17,15 @@ TOP_PLACE_NETLIST ?= $(TOP_BASE_NETLIST)
 $(TOP_BASE_NETLIST): flow/riu_top/base/riu_top.v.gz
 	mkdir -p $(@D) && gzip -dc $< > $@
 
-# Slice views: the slice flow's own once they exist, else an early estimate made here
-TOP_EARLY := $(TOP_BUILD)/early
-TOP_SLICE_FLOORPLAN_JSON := $(SLICE_FLOORPLAN)/floorplan.json
-TOP_SLICE_VIEWS := $(if $(wildcard $(SLICE_VIEWS)/riu_slice.lef $(SLICE_VIEWS)/riu_slice_SS.lib),$(SLICE_VIEWS),$(TOP_EARLY))
+# Slice views: release 1.3's abstract and timing views (written by make views-slice at commit 8f3b3b8), which
+# the top's layout was built against. A later slice must keep that abstract, and sign-off times the top with
+# the slice's own views.
+TOP_SLICE_VIEWS := $(TOP_BUILD)/base/slice
 
-$(TOP_EARLY)/riu_slice.lef: flow/riu_top/slice_estimate.py doc/interface.rst $(wildcard $(TOP_SLICE_FLOORPLAN_JSON))
-	$(PYTHON) flow/riu_top/slice_estimate.py --interface doc/interface.rst \
-	  $(if $(wildcard $(TOP_SLICE_FLOORPLAN_JSON)),--floorplan $(TOP_SLICE_FLOORPLAN_JSON)) --out $(TOP_EARLY)
+$(TOP_SLICE_VIEWS)/%: flow/riu_top/base/%.gz
+	mkdir -p $(@D) && gzip -dc $< > $@
 
-$(TOP_EARLY)/riu_slice_SS.lib $(TOP_EARLY)/riu_slice_FF.lib: $(TOP_EARLY)/riu_slice.lef
-
-slice-views-top: $(TOP_SLICE_VIEWS)/riu_slice.lef
+slice-views-top: $(TOP_SLICE_VIEWS)/riu_slice.lef $(TOP_SLICE_VIEWS)/riu_slice_SS.lib $(TOP_SLICE_VIEWS)/riu_slice_FF.lib
 
 TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/riu_top/config.mk \
@@ -49,7 +46,7 @@ TOP_PLACE_INPUTS := $(TOP_BUILD)/floorplan.sha256 flow/riu_top/top_guards.tcl \
   flow/riu_top/post_global_place_skip_io.tcl flow/riu_top/fifo_bands.tcl flow/riu_top/bus_drivers.tcl scripts/scan_stitch.tcl flow/riu_top/post_global_place.tcl \
   flow/riu_top/post_detail_place.tcl
 
-$(TOP_BUILD)/floorplan.sha256: $(TOP_PLACE_NETLIST) $(TOP_SLICE_VIEWS)/riu_slice.lef FORCE
+$(TOP_BUILD)/floorplan.sha256: $(TOP_PLACE_NETLIST) slice-views-top FORCE
 	$(call stamp,$(TOP_FLOORPLAN_INPUTS),$(RIU_FLOW_DONT_USE) $(TOP_SLICE_VIEWS))
 
 # The SDC is sourced from where it stands, because it finds the files it reads beside itself.
@@ -139,7 +136,7 @@ $(TOP_ECO)/riu_top.def: $(TOP_BUILD)/eco.sha256 $(TOP_FILL)/riu_top.def
 eco-top: $(TOP_ECO)/riu_top.def
 
 # Final database, extraction and the GDS with the slices' own layout merged in
-# The GDS needs the slice's routed views and layout, so it is never made on the early abstract.
+# The slice's own abstract must equal the one the top was laid out against.
 TOP_FINAL := $(TOP_BUILD)/final
 
 $(TOP_BUILD)/final.sha256: $(TOP_BUILD)/eco.sha256 FORCE
@@ -147,8 +144,9 @@ $(TOP_BUILD)/final.sha256: $(TOP_BUILD)/eco.sha256 FORCE
 	  flow/riu_top/pre_final_report.tcl flow/riu_top/post_final_report.tcl,)
 
 $(TOP_FINAL)/riu_top.gds: $(TOP_BUILD)/final.sha256 $(TOP_ECO)/riu_top.def
-	@test '$(TOP_SLICE_VIEWS)' = '$(SLICE_VIEWS)' && test -f $(SLICE_FINAL)/riu_slice.gds \
-	  || { echo 'gds-top: the top was laid out on the early slice abstract; run make views-slice first'; exit 1; }
+	@test -f $(SLICE_FINAL)/riu_slice.gds || { echo 'gds-top: no routed slice; run make views-slice first'; exit 1; }
+	@cmp -s $(TOP_SLICE_VIEWS)/riu_slice.lef $(SLICE_VIEWS)/riu_slice.lef \
+	  || { echo 'gds-top: the slice abstract differs from the one the top was laid out against'; exit 1; }
 	rm -rf $(TOP_FINAL) $(TOP_RESULTS)/6_*
 	$(TOP_FLOW) RIU_SLICE_GDS=$(SLICE_FINAL)/riu_slice.gds do-finish do-gds
 	mkdir -p $(TOP_FINAL)
