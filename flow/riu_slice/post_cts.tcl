@@ -29,13 +29,16 @@ proc riu_register_tree {root} {
 # SRAM clock gates onto the register tree
 # Each SRAM's clock gate is tapped from whichever tree net near it brings the
 # SRAM's edge closest to RIU_SRAM_CLOCK_LEAD ps (slow corner) ahead of the
-# registers, and is placed at the tap. The early edge covers most of the 50 ps
-# of hold that the SRAM inputs need, which would otherwise take several hold
-# buffers an input.
+# registers. The early edge covers most of the 50 ps of hold that the SRAM
+# inputs need, which would otherwise take several hold buffers an input. The
+# gate stands beside the SRAM's clock pin, and is the faster RIU_SRAM_GATE_CELL,
+# since the x1 gate at the tap drove up to 78 um of wire and came 130 to 260 ps
+# late. Taps are looked for up to 90 um away, because the writeset SRAMs found
+# only second-level nets within 40 um, which left them 54 to 91 ps late.
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set corner [lindex [lmap scene [sta::scenes] {$scene name}] 0]
-set reach 40.0
+set reach 90.0
 
 set register_times [dict values [riu_clock_arrivals [all_registers -clock_pins] $corner]]
 set aim [expr {[tcl::mathop::+ {*}$register_times] / [llength $register_times] - $::env(RIU_SRAM_CLOCK_LEAD)}]
@@ -47,8 +50,10 @@ foreach root_name [lsort -unique [lmap entry $::riu_sram_clocks {lindex $entry 2
 foreach entry $::riu_sram_clocks {
   lassign $entry name gate_name root_name
   set gate [$block findInst $gate_name]
+  $gate swapMaster [[ord::get_db] findMaster $::env(RIU_SRAM_GATE_CELL)]
   set input [$gate findITerm CLK]
   lassign [[[$block findInst $name] findITerm clk] getAvgXY] found pin_x pin_y
+  $gate setLocation $pin_x $pin_y
 
   # tree nets by their pin nearest the SRAM clock pin, where the gate goes
   set taps {}
@@ -77,7 +82,6 @@ foreach entry $::riu_sram_clocks {
     }
     $input disconnect
     $input connect $net
-    $gate setLocation $x $y
     estimate_parasitics -placement
     set arrival [lindex [dict values [riu_clock_arrivals [get_pins $name/clk] $corner]] 0]
     if {$best == "" || abs($arrival - $aim) < abs([lindex $best 1] - $aim)} {
@@ -87,7 +91,6 @@ foreach entry $::riu_sram_clocks {
   lassign $best net arrival distance x y
   $input disconnect
   $input connect $net
-  $gate setLocation $x $y
   puts [format "Clock tree: %s/clk by %s on %s, %.1f um away, %.1f ps against an aim of %.1f ps" \
     $name $gate_name [$net getName] $distance $arrival $aim]
 }
