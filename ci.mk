@@ -33,5 +33,7 @@ ci-layout:
 	@scripts/ci_step.sh $(CI_OUT) reset_xcheck_bad_input $(MAKE) --no-print-directory reset-xcheck-bad-input
 	@scripts/ci_step.sh $(CI_OUT) reset_entry $(MAKE) --no-print-directory reset-entry
 	@scripts/ci_step.sh $(CI_OUT) reset_entry_bad_input $(MAKE) --no-print-directory reset-entry-bad-input
+	@scripts/ci_step.sh $(CI_OUT) flit_checker $(MAKE) --no-print-directory flit-checker
+	@scripts/ci_step.sh $(CI_OUT) flit_checker_bad_input $(MAKE) --no-print-directory flit-checker-bad-input
 	@scripts/ci_step.sh $(CI_OUT) target_checks_bad_input $(MAKE) --no-print-directory check-targets-bad-input
 	@scripts/ci_step.sh $(CI_OUT) channel_tracks_bad_input $(MAKE) --no-print-directory channel-tracks-bad-input

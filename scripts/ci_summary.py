@@ -17,6 +17,8 @@ EXPECTED = [
     "reset_xcheck_bad_input",
     "reset_entry",
     "reset_entry_bad_input",
+    "flit_checker",
+    "flit_checker_bad_input",
     "target_checks_bad_input",
     "channel_tracks_bad_input",
 ]

@@ -1,6 +1,7 @@
 # Scan shift through every chain of the routed levels, and the reset checks
 
 .PHONY: scan-shift-slice scan-shift-top scan-shift-bad-input reset-xcheck reset-xcheck-bad-input reset-entry reset-entry-bad-input eco-equivalence
+.PHONY: flit-checker flit-checker-bad-input
 
 CHECKS_BUILD ?= $(BUILD)/checks
 SCAN_KIT := $(RIU_PLATFORM_DIR)/verilog/stdcell
@@ -113,6 +114,53 @@ reset-entry-bad-input:
 	@grep -q '^reset_entry: wr0  *[0-9]*  *[0-9]*  *0 ' $(RESET_ENTRY_BAD)/sim.log \
 	  || { echo "reset-entry-bad-input: the write streams failed too, which the copy does not touch"; exit 1; }
 	@echo "reset-entry-bad-input: acknowledgments taken by the fence unit in the pipeline's reset rejected"
+
+# The slice-to-spine flit checker, bound to all four slices of the RTL, in every run of the top's bench.
+# A run passes on BENCH PASS with no message from the checker.
+FLIT_CHECK := $(CHECKS_BUILD)/flit_checker
+FLIT_CHECK_BENCH := tb/riu_flit_checker.sv tb/riu_tb.sv
+bench_plusargs = $(PYTHON) -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' designs/$(1).json
+
+flit-checker:
+	@rm -rf $(FLIT_CHECK) && mkdir -p $(FLIT_CHECK)
+	@printf '%s\n' $(RESET_MODELS) $(TOP_RTL) $(FLIT_CHECK_BENCH) > $(FLIT_CHECK)/files.f
+	@runs=0; failed=0; \
+	  while read -r plusargs; do \
+	    runs=$$((runs + 1)); log=$(FLIT_CHECK)/run$$runs.log; status=0; \
+	    $(call simulate,$(FLIT_CHECK)/files.f,riu_tb,$$log,$$plusargs) || status=$$?; \
+	    if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q 'flit checker:' $$log; then \
+	      echo "flit-checker: $$plusargs: pass"; \
+	    else \
+	      failed=$$((failed + 1)); echo "flit-checker: $$plusargs: FAIL (exit $$status, $$log)"; \
+	      grep -m 5 'flit checker:' $$log || tail -n 5 $$log; \
+	    fi; \
+	  done < <($(call bench_plusargs,riu_top)); \
+	  [ $$runs -gt 0 ] || { echo "flit-checker: no bench runs found in designs/riu_top.json"; exit 1; }; \
+	  echo "flit-checker: $$((runs - failed)) of $$runs runs passed"; \
+	  [ $$failed -eq 0 ]
+
+# Each faulty copy of the drain must fail with the checker's own message.
+# $(call flit_checker_bad,CASE,PLUSARGS,MESSAGE)
+FLIT_BAD := $(CHECKS_BUILD)/flit_checker_bad
+define flit_checker_bad
+	@! cmp -s rtl/riu_drain.sv $(FLIT_BAD)/$(1)/riu_drain.sv || { echo "flit-checker-bad-input: the $(1) change did not apply to rtl/riu_drain.sv"; exit 1; }
+	@printf '%s\n' $(RESET_MODELS) $(patsubst rtl/riu_drain.sv,$(FLIT_BAD)/$(1)/riu_drain.sv,$(TOP_RTL)) $(FLIT_CHECK_BENCH) \
+	  > $(FLIT_BAD)/$(1)/files.f
+	@if $(call simulate,$(FLIT_BAD)/$(1)/files.f,riu_tb,$(FLIT_BAD)/$(1)/sim.log,$(2)); then \
+	  echo "flit-checker-bad-input: the $(1) copy passed"; exit 1; fi
+	@grep -m 1 'flit checker: riu_tb\.dut\.u_slice[0-3] cycle [0-9]* .*: $(3)' $(FLIT_BAD)/$(1)/sim.log \
+	  || { tail -n 20 $(FLIT_BAD)/$(1)/sim.log; echo "flit-checker-bad-input: the $(1) copy failed without the checker's message"; exit 1; }
+endef
+
+# In the slot copy every page-list flit has bit 234 set, in page slot 5, so a flit of fewer than six pages
+# carries a stray bit in an unused slot. In the credit copy the slice sends whether or not it holds a credit.
+flit-checker-bad-input:
+	@rm -rf $(FLIT_BAD) && mkdir -p $(FLIT_BAD)/slot $(FLIT_BAD)/credit
+	sed "s/^\(      next_data\[FLIT_COUNT_LSB +: 3\] = list_count;\)$$/\1\n      next_data[234] = 1'b1;/" rtl/riu_drain.sv > $(FLIT_BAD)/slot/riu_drain.sv
+	$(call flit_checker_bad,slot,+test=packer,page slot 5: .h0*100000 beyond a page count of [1-5]$$)
+	sed "s/^  assign credit_ok = .*;$$/  assign credit_ok = 1'b1;/" rtl/riu_drain.sv > $(FLIT_BAD)/credit/riu_drain.sv
+	$(call flit_checker_bad,credit,+test=credits,flit_valid: sent without a credit$$)
+	@echo "flit-checker-bad-input: a stray bit in an unused page slot and a flit sent without a credit were both rejected"
 
 # Release 1.3's ECO against release 1.2's routed netlist (flow/riu_top/eco.tcl). With its gate held open the
 # ECO'd netlist must equal release 1.2's, and as it stands it must differ, which shows that the check sees it.
