@@ -252,3 +252,4 @@ include ci.mk
 include tests/checks.mk
 include tests/targets.mk
 include signoff.mk
+include power.mk
