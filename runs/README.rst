@@ -455,3 +455,6 @@ The RTL was frozen at commit 0f7e36a, and every run from 2026-12-23 to the
 sign-off on 7c63aec in this table is on that RTL. The runs of release 1.3
 are on the RTL of 8c288b7, changed for review finding L-1. A later change to
 ``rtl/`` needs a reason from a report, a review or a failing test.
+
+Where the slice's sign-off power of release 1.3 goes, by group of cells, by
+unit and by clock, is in `power_1.3.rst <power_1.3.rst>`_.
