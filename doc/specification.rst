@@ -89,7 +89,8 @@ Units
      - drain of closed epochs, packer of open flits, slice credit counter
    * - ``riu_sram_256x64``
      - slice
-     - wrapper of the ``fakeram_256x64`` macro
+     - wrapper of the ``fakeram_256x64`` macro, whose clock passes a
+       ``riu_clock_gate`` enabled by the chip enable
 
 Write pipeline
 --------------
@@ -598,7 +599,12 @@ The spine's registers hang on their own branch of the trunk. That branch is
 balanced against the slice's internal insertion delay, read from the slice's
 timing view, so that the spine's registers and the slices' registers see the
 edge at about the same time. Clock gates sit behind ``riu_clock_gate`` and
-are all open in ``shift``.
+are all open in ``shift``. Each SRAM has its own gate, enabled in the cycles
+in which its chip enable is asserted, because the SRAM's view charges every
+clock edge. Inside the slice, the gate stands beside the SRAM's clock pin and
+is tapped from the tree where the SRAM's edge comes about 70 ps ahead of the
+registers', which covers most of the 50 ps of input hold that the SRAM
+wants.
 
 .. list-table::
    :header-rows: 1
