@@ -111,15 +111,16 @@ through sign-off's timing or the flow's own:
      - 156 to 210 ps
      - 1,708
      - +64.4 ps (sign-off)
-   * - x1 gate placed at its tap, taps within 40 um
+   * - x1 gate placed at its tap, taps within 40 um (06a97ca)
      - 262 to 392 ps
      - 2,501
      - +51.7 ps (flow)
-   * - LVT x2 gate beside the SRAM, taps within 40 um
+   * - LVT x2 gate beside the SRAM, taps within 40 um (cf54759 with the
+       reach at 40 um, not committed alone)
      - 126 to 225 ps
      - 2,053
      - +55.9 ps (sign-off)
-   * - LVT x2 gate beside the SRAM, taps within 90 um (release 1.4)
+   * - LVT x2 gate beside the SRAM, taps within 90 um (cf54759, release 1.4)
      - 126 to 190 ps
      - 1,477
      - +42.1 ps (sign-off)
