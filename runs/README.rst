@@ -432,7 +432,33 @@ give the paths, the cause and the fix.
      - 2,510 in 94.8 x 137.2
      - `eco_1.3.rst`_
 
+   * - 2026-12-24
+     - cf54759
+     - ``riu_slice``, each SRAM behind its own clock gate, the gates tapped
+       from the tree's root net (superseded by the next row)
+     - GDS and sign-off (PASS); the top's flat checks failed 3 of 12
+     - +42.1 (sign-off)
+     - 0
+     - +13.2 (sign-off)
+     - none
+     - 0 (router and deck)
+     - 2,526 in 94.8 x 137.2
+     - `power_1.4.rst`_
+   * - 2026-12-24
+     - 764e8f7
+     - ``riu_slice``, the SRAM clock gates on a trunk buffer of their own
+       (release 1.4)
+     - GDS and sign-off (PASS); the top's flat checks 12 of 12
+     - +62.9 (sign-off)
+     - 0
+     - +12.8 (sign-off)
+     - none
+     - 0 (router and deck)
+     - 2,548 in 94.8 x 137.2
+     - `power_1.4.rst`_
+
 .. _eco_1.3.rst: eco_1.3.rst
+.. _power_1.4.rst: power_1.4.rst
 
 Release 1.3 (commit 5ea7a1a) was run again from a fresh clone with ``make
 signoff SIGNOFF_FLAGS=--release``, with the same DEFs and every check
@@ -457,4 +483,7 @@ are on the RTL of 8c288b7, changed for review finding L-1. A later change to
 ``rtl/`` needs a reason from a report, a review or a failing test.
 
 Where the slice's sign-off power of release 1.3 goes, by group of cells, by
-unit and by clock, is in `power_1.3.rst <power_1.3.rst>`_.
+unit and by clock, is in `power_1.3.rst <power_1.3.rst>`_. Release 1.4's
+change, its four layouts and the table after it are in `power_1.4.rst`_,
+and the flat checks of the superseded slice of cf54759 in
+`check_targets_cf54759.txt <check_targets_cf54759.txt>`_.

@@ -16,7 +16,7 @@ so a read or write happens exactly as before. The function, the latencies,
 the ports, the outline and the abstract are unchanged.
 
 The figures below come from ``signoff run signoff/riu_slice.toml --record``
-on commit cf54759 (``runs/signoff_riu_slice.txt``), against the same run on
+on commit 764e8f7 (``runs/signoff_riu_slice.txt``), against the same run on
 8f3b3b8 for release 1.3. Both take the activity of the bench's
 ``test=workload`` run over its whole length, in mode ``func`` at corner
 ``SS``, with sign-off's 1.8 mW added to each SRAM. The tables are generated
@@ -47,39 +47,39 @@ Before and after
      - 0
    * - clock tree buffers
      - 0.598 (188)
-     - 0.554 (190)
-     - -0.044
+     - 0.559 (191)
+     - -0.039
    * - clock gates
      - 0.015 (68)
      - 0.022 (74)
      - +0.007
    * - register clock pins
      - 0.780
-     - 0.782
-     - +0.002
+     - 0.781
+     - +0.001
    * - registers, other pins and leakage
      - 0.216
      - 0.216
      - 0
    * - combinational logic
      - 0.068
-     - 0.071
-     - +0.003
+     - 0.069
+     - +0.001
    * - hold buffers
      - 0.012 (1,708)
-     - 0.009 (1,477)
-     - -0.003
+     - 0.014 (1,781)
+     - +0.002
    * - other repair buffers
      - 0.034
-     - 0.035
-     - +0.001
+     - 0.034
+     - 0
    * - **slice, sign-off's power_mw**
      - **26.214**
-     - **13.744**
-     - **-12.470**
+     - **13.749**
+     - **-12.465**
 
 The goal was at least 2.3 mW less, to at most 23.9 mW. The slice's
-sign-off power is 13.74 mW, 12.47 mW less, and the SRAMs' own share fell
+sign-off power is 13.75 mW, 12.47 mW less, and the SRAMs' own share fell
 from 13.69 to 1.25 mW. Each SRAM's clock pin now costs its chip-enable duty
 times 2.15 mW: 0.157 mW on each directory way (7.30%) and 0.015 to 0.071 mW
 on the write-set SRAMs. The six new gates cost 0.006 mW.
@@ -94,49 +94,70 @@ How the clock tree takes the gates
 ----------------------------------
 
 The flow already took each SRAM's clock pin off the tree before it was built
-and hung it back on a tree net whose edge came closest to 70 ps ahead of the
-register mean, because the SRAMs want 50 ps of input hold
-(``flow/riu_slice/pre_cts.tcl``, ``post_cts.tcl``). With the gate in the way
-it now takes the gate's clock pin instead. Three layouts were made, each
-through sign-off's timing or the flow's own:
+and hung it back where its edge came well ahead of the registers', because
+the SRAMs want 50 ps of input hold (``flow/riu_slice/pre_cts.tcl``,
+``post_cts.tcl``). With the gate in the way it now takes the gate's clock
+pin instead. Four layouts were made. The register insertion is the slice's
+own at SS, as the flow reports it after the tree, and the top's flat checks
+read it against the spine's branch, which was balanced to release 1.3's
+slice:
 
 .. list-table::
    :header-rows: 1
 
    * - attempt
-     - SRAM clock arrival at SS (aim 134 ps)
+     - SRAM clock at SS
+     - register insertion, mean
      - hold buffers
      - setup at SS
-   * - release 1.3, BUFx12 at the tap
+   * - release 1.3, a BUFx12 tapped from the tree
      - 156 to 210 ps
+     - 198.7 ps
      - 1,708
      - +64.4 ps (sign-off)
    * - x1 gate placed at its tap, taps within 40 um (06a97ca)
      - 262 to 392 ps
+     -
      - 2,501
      - +51.7 ps (flow)
    * - LVT x2 gate beside the SRAM, taps within 40 um (cf54759 with the
        reach at 40 um, not committed alone)
      - 126 to 225 ps
+     -
      - 2,053
      - +55.9 ps (sign-off)
-   * - LVT x2 gate beside the SRAM, taps within 90 um (cf54759, release 1.4)
+   * - LVT x2 gate beside the SRAM, taps within 90 um (cf54759)
      - 126 to 190 ps
+     - 250.5 ps
      - 1,477
      - +42.1 ps (sign-off)
+   * - LVT x2 gate beside the SRAM, all six on a trunk buffer of their own
+       on the clock port's net (764e8f7, release 1.4)
+     - 176 to 192 ps
+     - 199.1 ps
+     - 1,781
+     - +62.9 ps (sign-off)
 
 The x1 gate at the tap drove up to 78 um of wire to its SRAM, so the SRAM's
 edge came late and its inputs took many more hold buffers. Beside the SRAM,
 an LVT x2 gate brought the directory ways to the aim, but within 40 um the
 write-set SRAMs found only second-level nets and stayed 54 to 91 ps late.
-With taps up to 90 um away all six take the root net, and each SRAM's edge
-is earlier than in release 1.3, so the slice has 231 fewer hold buffers.
+With taps up to 90 um away all six took the root net, each SRAM's edge came
+earlier than in release 1.3, and the slice had 231 fewer hold buffers. But
+the root net then carried about 270 um more wire, and the registers' edge
+came 52 ps later. The slice was in SIGNOFF PASS on its own (cf54759), yet
+at the top the skew across both levels reached 108.7 ps against 100, the
+slices' input hold budgets at FF fell to -5.6 ps (``in_entry[24]`` of
+``u_slice3``), and flat hold at FF to -18.8 ps, because the spine's branch
+is balanced to release 1.3's slice (``make check-targets`` on that layout).
 
-The setup slack fell from +64.4 to +42.1 ps. Its worst paths are not on the
-SRAMs: they run from ``scan_in`` ports to the first flop of a chain and from
-chain ends to ``scan_out``, in the functional mode's 50% port budget, and
-they follow where the scan chains and their hold buffers land. The SRAM read
-and enable paths are not among the worst hundred.
+Release 1.4 therefore puts the six gates on a BUFx12 of their own, driven
+from the clock port's net beside the tree's root buffer. The registers'
+insertion is back to release 1.3's (mean 199.1 against 198.7 ps), and the
+SRAM edges come at 176 to 192 ps. That edge leads the registers by less than
+release 1.3's did at the write-set SRAMs, and the slice takes 1,781 hold
+buffers, 73 more than release 1.3. The guard of no more hold buffers is
+missed by those 73 (4.3%). Their power is 0.014 mW.
 
 What was kept
 -------------
@@ -151,26 +172,26 @@ What was kept
    * - SIGNOFF PASS
      - yes
      - yes
-     - sign-off, cf54759
+     - sign-off, 764e8f7
    * - setup at SS, at least +40 ps
      - +64.4 ps
-     - +42.1 ps
-     - sign-off, cf54759
+     - +62.9 ps
+     - sign-off, 764e8f7
    * - hold at FF, at least +10 ps
      - +11.1 ps
-     - +13.2 ps
-     - sign-off, cf54759
+     - +12.8 ps
+     - sign-off, 764e8f7
    * - hold buffers, no more than release 1.3
      - 1,708
-     - 1,477
+     - 1,781 (missed by 73)
      - instances ``hold*`` in the routed netlist
    * - utilization 54% +/- 3
      - 56.3%
-     - 56.5%
+     - 56.6%
      - sign-off ``utilisation_pct``
    * - static drop, the slice's 1% share
      - 0.23%
-     - 0.16%
+     - 0.20%
      - sign-off ir
    * - scan chains at most 300 flops
      - 14 chains, longest 281
@@ -183,11 +204,11 @@ What was kept
    * - slice coverage, lines and branches
      - 99.37% and 99.24%
      - 99.37% and 99.24%
-     - sign-off coverage, 8f3b3b8 and cf54759
+     - sign-off coverage, 8f3b3b8 and 764e8f7
    * - slice mutants caught, all and control
      - 30 of 30, 20 of 20
      - 30 of 30, 20 of 20
-     - sign-off mutants, 8f3b3b8 and cf54759
+     - sign-off mutants, 8f3b3b8 and 764e8f7
 
 ``make reset-xcheck``, ``make reset-entry`` and ``make flit-checker`` pass on
 the new RTL. The top's figures and the flat checks are in the release 1.4
