@@ -211,8 +211,11 @@ What was kept
      - sign-off mutants, 8f3b3b8 and 764e8f7
 
 ``make reset-xcheck``, ``make reset-entry`` and ``make flit-checker`` pass on
-the new RTL. The top's figures and the flat checks are in the release 1.4
-section of the README.
+the new RTL. With the new slice, the top's sign-off power at SS is 57.73 mW
+(release 1.3: 107.6 mW), and its setup and hold are unchanged at +107.3 and
++21.5 ps (``runs/signoff_riu_top.txt``, 764e8f7). ``make check-targets``
+passes 12 of 12, with the least slice budget margin at +31.9 ps
+(``runs/check_targets.txt``).
 
 What was not done
 -----------------
