@@ -4,10 +4,11 @@ source [file join [file dirname [info script]] reports.tcl]
 # SRAM clock gates on a trunk of their own
 # The gates take one buffer of their own on the clock port's net, beside the
 # tree's root buffer, and each gate stands beside its SRAM's clock pin as the
-# faster RIU_SRAM_GATE_CELL. The SRAM edge then comes 10 to 25 ps ahead of the
-# registers', which covers part of the 50 ps of hold that the SRAM inputs
-# need. Gates tapped from the tree's own nets loaded its first levels with up
-# to 270 um of wire, and the registers' insertion grew by about 50 ps.
+# faster RIU_SRAM_GATE_CELL. The SRAM edge then comes 40 to 56 ps ahead of the
+# registers' at the slow corner, which covers most of the 50 ps of hold that
+# the SRAM inputs need. Gates tapped from the tree's own nets loaded its first
+# levels with up to 270 um of wire, and the registers' insertion grew by about
+# 50 ps.
 set block [ord::get_db_block]
 set corner [lindex [lmap scene [sta::scenes] {$scene name}] 0]
 set buffer_cell [lindex $::env(CTS_BUF_LIST) 0]

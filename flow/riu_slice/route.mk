@@ -7,7 +7,10 @@
 # against the built tree.
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export RIU_SRAM_CLOCK_LEAD = 70
-export RIU_SRAM_GATE_CELL = ICGx2_ASAP7_75t_L
+# An ICGx2 drove the SRAM's clock pin with 160 ps of slew at the slow corner and
+# took 96 ps; ICGx4 brings the SRAM edge about 20 ps earlier, and the SRAM
+# inputs then need fewer hold buffers.
+export RIU_SRAM_GATE_CELL = ICGx4_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(RIU_FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(RIU_FLOW_DIR)/post_cts.tcl
