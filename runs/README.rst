@@ -447,7 +447,7 @@ give the paths, the cause and the fix.
    * - 2026-12-24
      - 764e8f7
      - ``riu_slice``, the SRAM clock gates on a trunk buffer of their own
-       (release 1.4)
+       (superseded by the next row: 1,781 hold buffers)
      - GDS and sign-off (PASS); the top's flat checks 12 of 12
      - +62.9 (sign-off)
      - 0
@@ -455,6 +455,18 @@ give the paths, the cause and the fix.
      - none
      - 0 (router and deck)
      - 2,548 in 94.8 x 137.2
+     - `power_1.4.rst`_
+   * - 2026-12-24
+     - b2b20fe
+     - ``riu_slice``, the SRAM clock gates as ICGx4 on that trunk
+       (release 1.4)
+     - GDS and sign-off (PASS); the top's flat checks 12 of 12
+     - +73.6 (sign-off)
+     - 0
+     - +12.9 (sign-off)
+     - none
+     - 0 (router and deck)
+     - 2,542 in 94.8 x 137.2
      - `power_1.4.rst`_
 
 .. _eco_1.3.rst: eco_1.3.rst

@@ -16,7 +16,7 @@ so a read or write happens exactly as before. The function, the latencies,
 the ports, the outline and the abstract are unchanged.
 
 The figures below come from ``signoff run signoff/riu_slice.toml --record``
-on commit 764e8f7 (``runs/signoff_riu_slice.txt``), against the same run on
+on commit b2b20fe (``runs/signoff_riu_slice.txt``), against the same run on
 8f3b3b8 for release 1.3. Both take the activity of the bench's
 ``test=workload`` run over its whole length, in mode ``func`` at corner
 ``SS``, with sign-off's 1.8 mW added to each SRAM. The tables are generated
@@ -67,7 +67,7 @@ Before and after
      - +0.001
    * - hold buffers
      - 0.012 (1,708)
-     - 0.014 (1,781)
+     - 0.014 (1,698)
      - +0.002
    * - other repair buffers
      - 0.034
@@ -75,8 +75,8 @@ Before and after
      - 0
    * - **slice, sign-off's power_mw**
      - **26.214**
-     - **13.749**
-     - **-12.465**
+     - **13.748**
+     - **-12.466**
 
 The goal was at least 2.3 mW less, to at most 23.9 mW. The slice's
 sign-off power is 13.75 mW, 12.47 mW less, and the SRAMs' own share fell
@@ -132,11 +132,16 @@ slice:
      - 1,477
      - +42.1 ps (sign-off)
    * - LVT x2 gate beside the SRAM, all six on a trunk buffer of their own
-       on the clock port's net (764e8f7, release 1.4)
+       on the clock port's net (764e8f7)
      - 176 to 192 ps
      - 199.1 ps
      - 1,781
      - +62.9 ps (sign-off)
+   * - LVT x4 gate beside the SRAM, on the same trunk (b2b20fe, release 1.4)
+     - 154 to 170 ps
+     - 201.0 ps
+     - 1,698
+     - +73.6 ps (sign-off)
 
 The x1 gate at the tap drove up to 78 um of wire to its SRAM, so the SRAM's
 edge came late and its inputs took many more hold buffers. Beside the SRAM,
@@ -151,13 +156,30 @@ slices' input hold budgets at FF fell to -5.6 ps (``in_entry[24]`` of
 ``u_slice3``), and flat hold at FF to -18.8 ps, because the spine's branch
 is balanced to release 1.3's slice (``make check-targets`` on that layout).
 
-Release 1.4 therefore puts the six gates on a BUFx12 of their own, driven
+Commit 764e8f7 therefore put the six gates on a BUFx12 of their own, driven
 from the clock port's net beside the tree's root buffer. The registers'
-insertion is back to release 1.3's (mean 199.1 against 198.7 ps), and the
-SRAM edges come at 176 to 192 ps. That edge leads the registers by less than
-release 1.3's did at the write-set SRAMs, and the slice takes 1,781 hold
-buffers, 73 more than release 1.3. The guard of no more hold buffers is
-missed by those 73 (4.3%). Their power is 0.014 mW.
+insertion was back to release 1.3's (mean 199.1 against 198.7 ps), and the
+SRAM edges came at 176 to 192 ps. That edge led the registers by less than
+release 1.3's did at the write-set SRAMs, and the slice took 1,781 hold
+buffers, 73 more than release 1.3.
+
+The routed path to the last write-set SRAM showed why its edge came late.
+The trunk's 286 um of wire on M4 and M5 brought the edge to that gate's
+clock pin at 85 ps with 182 ps of slew, and the ICGx2 then took 96.5 ps to
+drive the SRAM's clock pin, with 160 ps of slew at its output (the slow
+corner, on 764e8f7's routed parasitics). Release 1.4 therefore uses the
+ICGx4 (b2b20fe, ``RIU_SRAM_GATE_CELL`` in ``flow/riu_slice/route.mk``),
+with nothing else changed. The SRAM edges come about 20 ps earlier after
+the tree (154 to 170 ps against 176 to 192), and after routing at 145 to
+160 ps at SS and 94 to 108 ps at FF, 41 to 56 ps ahead of the registers'
+mean at SS (the flow's ``6_clock.rpt``). The slice takes 1,698 hold
+buffers, 10 fewer than release 1.3, and meets that guard. The registers'
+mean insertion is 201.0 ps, 1.9 ps later than with the ICGx2, and the top's
+flat checks pass (below). A second trunk buffer for one column of SRAMs,
+tried in a probe session on the placed database of 764e8f7 with placement
+parasitics (its script is not kept), would have brought the edges another
+20 ps earlier but made the registers 4.7 ps later through the port net's
+load, and a stronger trunk buffer made them 3 ps later; neither was taken.
 
 What was kept
 -------------
@@ -172,18 +194,18 @@ What was kept
    * - SIGNOFF PASS
      - yes
      - yes
-     - sign-off, 764e8f7
+     - sign-off, b2b20fe
    * - setup at SS, at least +40 ps
      - +64.4 ps
-     - +62.9 ps
-     - sign-off, 764e8f7
+     - +73.6 ps
+     - sign-off, b2b20fe
    * - hold at FF, at least +10 ps
      - +11.1 ps
-     - +12.8 ps
-     - sign-off, 764e8f7
+     - +12.9 ps
+     - sign-off, b2b20fe
    * - hold buffers, no more than release 1.3
      - 1,708
-     - 1,781 (missed by 73)
+     - 1,698
      - instances ``hold*`` in the routed netlist
    * - utilization 54% +/- 3
      - 56.3%
@@ -191,7 +213,7 @@ What was kept
      - sign-off ``utilisation_pct``
    * - static drop, the slice's 1% share
      - 0.23%
-     - 0.20%
+     - 0.16%
      - sign-off ir
    * - scan chains at most 300 flops
      - 14 chains, longest 281
@@ -204,18 +226,19 @@ What was kept
    * - slice coverage, lines and branches
      - 99.37% and 99.24%
      - 99.37% and 99.24%
-     - sign-off coverage, 8f3b3b8 and 764e8f7
+     - sign-off coverage, 8f3b3b8 and b2b20fe
    * - slice mutants caught, all and control
      - 30 of 30, 20 of 20
      - 30 of 30, 20 of 20
-     - sign-off mutants, 8f3b3b8 and 764e8f7
+     - sign-off mutants, 8f3b3b8 and b2b20fe
 
 ``make reset-xcheck``, ``make reset-entry`` and ``make flit-checker`` pass on
 the new RTL. With the new slice, the top's sign-off power at SS is 57.73 mW
 (release 1.3: 107.6 mW), and its setup and hold are unchanged at +107.3 and
-+21.5 ps (``runs/signoff_riu_top.txt``, 764e8f7). ``make check-targets``
-passes 12 of 12, with the least slice budget margin at +31.9 ps
-(``runs/check_targets.txt``).
++21.5 ps (``runs/signoff_riu_top.txt``, b2b20fe). ``make check-targets``
+passes 12 of 12, with the least slice budget margin at +30.6 ps, skew
+57.4 ps across both levels and flat hold at FF +25.3 ps
+(``runs/check_targets.txt``, b2b20fe).
 
 What was not done
 -----------------
@@ -226,3 +249,9 @@ enable on the free clock (0.589 mW at their clock pins), led by
 ``u_drain.flit_data_q`` (256 flops, 2.98% duty, 0.159 mW), which a clock
 gate could take. The power table's window includes reset and the directory
 sweep, and glitch power is not counted.
+
+.. image:: slice_route_1.4.png
+   :width: 240
+
+The routed slice of b2b20fe (``make picture-route-slice``): the six SRAMs
+in two columns, the logic between them, and the pins along the south edge.

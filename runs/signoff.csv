@@ -4,18 +4,18 @@ riu_slice,bench_flit_rate,1
 riu_slice,bench_log_latency,6
 riu_slice,bench_log_latency_contended,7
 riu_slice,bench_log_rate,1
-riu_slice,cell_area_um2,2548.1
+riu_slice,cell_area_um2,2542.1
 riu_slice,core_area_um2,12015.4
 riu_slice,die_area_um2,12998.7
 riu_slice,excepted_endpoints,0
 riu_slice,exceptions,2
-riu_slice,hold_slack_ns,0.012844
+riu_slice,hold_slack_ns,0.012945
 riu_slice,period_ns,1.25
-riu_slice,power_mw,13.7493
-riu_slice,setup_slack_ns,0.062856
+riu_slice,power_mw,13.7484
+riu_slice,setup_slack_ns,0.073568
 riu_slice,synth_cells,11614
 riu_slice,timed_endpoints,17332
-riu_slice,wire_length_um,96122.8
+riu_slice,wire_length_um,95553.8
 riu_top,bench_fence_latency,3
 riu_top,bench_flit_rate,1
 riu_top,bench_log_latency,6
@@ -29,7 +29,7 @@ riu_top,exceptions,4
 riu_top,hold_slack_ns,0.02151
 riu_top,max_delays_ns,0.625
 riu_top,period_ns,1.25
-riu_top,power_mw,57.7307
+riu_top,power_mw,57.7276
 riu_top,setup_slack_ns,0.107277
 riu_top,synth_cells,14568
 riu_top,timed_endpoints,31228
