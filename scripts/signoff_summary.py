@@ -6,8 +6,8 @@ import sys
 
 LEVELS = ["riu_slice", "riu_top"]
 CHECKS = [
-    "scan_shift_slice", "scan_shift_top", "reset_xcheck", "reset_entry", "eco_equivalence", "check_targets", "floorplan_check", "channel_tracks",
-    "shift_timing",
+    "scan_shift_slice", "scan_shift_top", "reset_xcheck", "reset_entry", "flit_checker", "eco_equivalence", "check_targets", "floorplan_check",
+    "channel_tracks", "shift_timing",
 ]
 
 out = pathlib.Path(sys.argv[1])
