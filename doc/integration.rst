@@ -828,5 +828,5 @@ on the 1.8 mW counted for each SRAM.
    * - longest scan chain
      - 300 flops
      - 284 flops in the spine, 281 in a slice
-     - the scan flush of both levels in the release run of commit 5ea7a1a,
-       on the layout of 4e7d0d1 (runs/release_1.3.txt)
+     - the scan flush of both levels in the release run of commit 66b1250
+       (runs/release_1.4.txt)

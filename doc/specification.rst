@@ -74,7 +74,8 @@ Units
      - two-stage reset synchronizer
    * - ``riu_clock_gate``
      - both
-     - clock gate wrapper (ICGx1, test enable on ``scan_en``)
+     - clock gate wrapper (ICGx1, test enable on ``scan_en``; the SRAMs'
+       gates become ICGx4 in the slice's layout)
    * - ``riu_filter``
      - slice
      - repeat filter of ``FILTER_DEPTH`` pages with generation numbers
@@ -601,10 +602,12 @@ timing view, so that the spine's registers and the slices' registers see the
 edge at about the same time. Clock gates sit behind ``riu_clock_gate`` and
 are all open in ``shift``. Each SRAM has its own gate, enabled in the cycles
 in which its chip enable is asserted, because the SRAM's view charges every
-clock edge. Inside the slice, the gate stands beside the SRAM's clock pin and
-is tapped from the tree where the SRAM's edge comes about 70 ps ahead of the
-registers', which covers most of the 50 ps of input hold that the SRAM
-wants.
+clock edge. Inside the slice, the six gates hang on a clock buffer of their
+own on the clock pin's net, beside the tree's root buffer, so that they add
+no load to the registers' tree, and each stands beside its SRAM's clock pin
+as an ICGx4. The SRAM's edge then comes 41 to 56 ps ahead of the registers'
+mean at SS, which covers most of the 50 ps of input hold that the SRAM
+wants (``runs/power_1.4.rst``).
 
 .. list-table::
    :header-rows: 1

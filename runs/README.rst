@@ -475,6 +475,9 @@ give the paths, the cause and the fix.
 Release 1.3 (commit 5ea7a1a) was run again from a fresh clone with ``make
 signoff SIGNOFF_FLAGS=--release``, with the same DEFs and every check
 passing (`release_1.3.txt <release_1.3.txt>`_).
+Release 1.4 (commit 66b1250) was run from a fresh clone in the same way,
+with the same DEFs and slice GDS as the working build and every check
+passing (`release_1.4.txt <release_1.4.txt>`_).
 .. _slice_fd48_scan.rst: slice_fd48_scan.rst
 .. _slice_place_fd40.rst: slice_place_fd40.rst
 .. _slice_place_fd48.rst: slice_place_fd48.rst
