@@ -207,6 +207,15 @@ What was kept
      - 1,708
      - 1,698
      - instances ``hold*`` in the routed netlist
+   * - slice port budgets at all four placements, least margin at least
+       +10 ps
+     - +26.6 ps
+     - +30.6 ps (input hold of ``u_slice3`` ``in_entry[24]`` at FF)
+     - ``make check-targets``, 4e7d0d1 and b2b20fe
+   * - SLVT at most 25% of cells
+     - 0%
+     - 0%
+     - ``make check-targets``
    * - utilization 54% +/- 3
      - 56.3%
      - 56.6%
@@ -219,6 +228,12 @@ What was kept
      - 14 chains, longest 281
      - 14 chains, longest 281
      - ``make scan-shift-slice``
+   * - scan flush, ``reset-xcheck``, ``reset-entry``, ``make
+       check-targets``
+     - pass
+     - pass (12 of 12 in ``make check-targets``)
+     - ``make signoff`` of release 1.3 and of release 1.4
+       (``runs/release_1.3.txt``, ``runs/release_1.4.txt``)
    * - abstract (outline, pins, blockages)
      - 
      - byte-identical LEF
@@ -231,6 +246,10 @@ What was kept
      - 30 of 30, 20 of 20
      - 30 of 30, 20 of 20
      - sign-off mutants, 8f3b3b8 and b2b20fe
+   * - the top's mutant survivors
+     - survivor 19 only
+     - survivor 19 only
+     - sign-off mutants of ``riu_top``, 3a2f5d5 and b2b20fe
 
 ``make reset-xcheck``, ``make reset-entry`` and ``make flit-checker`` pass on
 the new RTL. With the new slice, the top's sign-off power at SS is 57.73 mW
