@@ -88,7 +88,7 @@ SLICE_FLOORPLAN_INPUTS := $(SLICE_NETLIST) $(SLICE_CONSTRAINTS) scripts/floorpla
   flow/riu_slice/config.mk flow/riu_slice/floorplan.mk flow/riu_slice/pdn.tcl \
   flow/riu_slice/post_synth.tcl flow/riu_slice/post_floorplan.tcl flow/riu_slice/post_macro_place.tcl \
   flow/riu_slice/post_pdn.tcl flow/common/asap7.mk flow/common/guards.tcl tools/tools.mk
-SLICE_PLACE_INPUTS := $(SLICE_BUILD)/floorplan.sha256 scripts/scan_stitch.tcl \
+SLICE_PLACE_INPUTS := $(SLICE_BUILD)/floorplan.sha256 scripts/scan_stitch.tcl scripts/spares.tcl \
   flow/riu_slice/post_global_place_skip_io.tcl flow/riu_slice/post_global_place.tcl \
   flow/riu_slice/post_detail_place.tcl
 
@@ -251,5 +251,6 @@ FORCE:
 include ci.mk
 include tests/checks.mk
 include tests/targets.mk
+include tests/spares.mk
 include signoff.mk
 include power.mk

@@ -15,6 +15,7 @@ UTILIZATION_TOLERANCE = 3.0   # percentage points, for the buffers that placemen
 CLOCK_TOLERANCE = 0.1         # um from the edge's midpoint
 MAX_CHAIN_LENGTH = 300
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d")
+SPARE_FLOP = re.compile(r"^spare_g\d+_dff$")
 CHAIN_BUFFER = re.compile(r"^(BUF|HB\d|INV|CKINV|CKBUF)")
 
 
@@ -252,8 +253,9 @@ def check_slice(args, check):
         check.expect(ok, f"chain {index}", f"{len(chain['flops'])} flops, ends at {chain['end']}")
     check.expect(set(chained) == flops and len(chained) == len(flops), "chain coverage",
                  f"{len(set(chained))} of {len(flops)} scan flops on a chain")
+    # spare flops stay off the chains until a fix uses them
     others = [name for name, component in design["components"].items()
-              if re.match(r"^(DFF|DHL|DLL|ASYNC)", component["master"])]
+              if re.match(r"^(DFF|DHL|DLL|ASYNC)", component["master"]) and not SPARE_FLOP.match(name)]
     check.expect(not others, "flops without scan", f"{len(others)} {others[:3]}")
 
     # routing layers: M1 to M5 for signals, supplies and pins

@@ -32,12 +32,38 @@ proc riu_read_sdc_strict {sdc} {
 proc riu_check_constraints {report} {
   check_setup -verbose > $report
   set channel [open $report]
-  set findings [lsearch -all -inline -not -regexp [split [string trim [read $channel]] \n] {^(\[|$)}]
+  set lines [lsearch -all -inline -not -regexp [split [string trim [read $channel]] \n] {^(\[|$)}]
   close $channel
+
+  # A spare flop's clock is tied until a fix clocks it, so its clock pin alone
+  # is passed over among the unclocked registers.
+  set findings {}
+  set spares 0
+  set header {}
+  set items {}
+  foreach line [concat $lines [list {}]] {
+    if {[regexp {^\s} $line]} {
+      lappend items $line
+      continue
+    }
+    if {$header ne ""} {
+      if {[string match "*unclocked register/latch pin*" $header]} {
+        set kept [lsearch -all -inline -not -regexp $items {^\s+spare_g[0-9]+_dff/CLK$}]
+        incr spares [expr {[llength $items] - [llength $kept]}]
+      } else {
+        set kept $items
+      }
+      if {[llength $kept] || ![llength $items]} {
+        lappend findings $header {*}$kept
+      }
+    }
+    set header $line
+    set items {}
+  }
   if {[llength $findings] > 0} {
     error "riu_check_constraints: constraints leave gaps, see $report\n[join [lrange $findings 0 9] \n]"
   }
-  puts "Constraint check: no unconstrained endpoint, unclocked register or loop"
+  puts "Constraint check: no unconstrained endpoint, unclocked register or loop ($spares spare flops with a tied clock)"
 }
 
 # Macros placed inside the core, apart from each other, not rotated

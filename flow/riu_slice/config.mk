@@ -48,6 +48,12 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(RIU_FLOW_DIR)/post_global_place_skip_io
 export POST_GLOBAL_PLACE_TCL = $(RIU_FLOW_DIR)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(RIU_FLOW_DIR)/post_detail_place.tcl
 
+# spare groups after global placement: a grid pitch that leaves every cell
+# within 30 um of a group, and groups beside the packer, the drain queue and
+# the write-set control
+export RIU_SPARE_PITCH = 25
+export RIU_SPARE_EXTRA = u_drain.g_flit* u_drain.queue_* u_writeset.*
+
 # values the hooks read
 export RIU_SCRIPTS = $(RIU_ROOT)/scripts
 export RIU_COMMON = $(RIU_ROOT)/flow/common
