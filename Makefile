@@ -252,5 +252,6 @@ include ci.mk
 include tests/checks.mk
 include tests/targets.mk
 include tests/spares.mk
+include flow/common/eco_metal.mk
 include signoff.mk
 include power.mk

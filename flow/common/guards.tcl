@@ -26,17 +26,10 @@ proc riu_read_sdc_strict {sdc} {
   puts "SDC check: every object query in [file tail $sdc] matches"
 }
 
-# Every endpoint constrained, every register clocked, no loop
-# Messages that the timer logs on the way (library notes, tagged in square
-# brackets) are not findings of the check and are passed over.
-proc riu_check_constraints {report} {
-  check_setup -verbose > $report
-  set channel [open $report]
-  set lines [lsearch -all -inline -not -regexp [split [string trim [read $channel]] \n] {^(\[|$)}]
-  close $channel
-
-  # A spare flop's clock is tied until a fix clocks it, so its clock pin alone
-  # is passed over among the unclocked registers.
+# A spare flop's clock is tied until a fix clocks it, so its clock pin alone is
+# passed over among the unclocked registers. Gives the other findings and the
+# number passed over.
+proc riu_pass_spare_clocks {lines} {
   set findings {}
   set spares 0
   set header {}
@@ -60,6 +53,19 @@ proc riu_check_constraints {report} {
     set header $line
     set items {}
   }
+  return [list $findings $spares]
+}
+
+# Every endpoint constrained, every register clocked, no loop
+# Messages that the timer logs on the way (library notes, tagged in square
+# brackets) are not findings of the check and are passed over.
+proc riu_check_constraints {report} {
+  check_setup -verbose > $report
+  set channel [open $report]
+  set lines [lsearch -all -inline -not -regexp [split [string trim [read $channel]] \n] {^(\[|$)}]
+  close $channel
+
+  lassign [riu_pass_spare_clocks $lines] findings spares
   if {[llength $findings] > 0} {
     error "riu_check_constraints: constraints leave gaps, see $report\n[join [lrange $findings 0 9] \n]"
   }

@@ -1,6 +1,6 @@
 # riu_top layout from the floorplan to the GDS, included by the root Makefile
 
-.PHONY: slice-views-top floorplan-top place-top cts-top grt-top route-top eco-top gds-top picture-top picture-route-top
+.PHONY: slice-views-top floorplan-top place-top cts-top grt-top route-top eco-top spares-top gds-top picture-top picture-route-top
 
 TOP_BUILD := $(abspath $(BUILD))/riu_top
 TOP_RESULTS := $(TOP_BUILD)/results
@@ -135,15 +135,40 @@ $(TOP_ECO)/riu_top.def: $(TOP_BUILD)/eco.sha256 $(TOP_FILL)/riu_top.def
 
 eco-top: $(TOP_ECO)/riu_top.def
 
+# Spare groups on the routed top (spares.tcl) in free sites, no cell moved, and
+# their tie nets routed with every other wire held (flow/common/eco_metal.mk)
+TOP_SPARES := $(TOP_BUILD)/spares
+TOP_SPARE_PITCH := 25
+TOP_SPARE_EXTRA := u_fence.outstanding* u_fence.* u_flit_merge.*
+
+$(TOP_BUILD)/spares.sha256: $(TOP_BUILD)/eco.sha256 FORCE
+	$(call stamp,$(TOP_BUILD)/eco.sha256 flow/riu_top/spares.tcl flow/common/guards.tcl scripts/spares.tcl $(HELD_ROUTE_SCRIPTS),$(TOP_SPARE_PITCH) $(TOP_SPARE_EXTRA))
+
+$(TOP_SPARES)/riu_top.def: $(TOP_BUILD)/spares.sha256 $(TOP_ECO)/riu_top.def
+	rm -rf $(TOP_SPARES) && mkdir -p $(TOP_SPARES)/results $(TOP_SPARES)/logs
+	cp $(TOP_ECO)/results/5_4_eco.odb $(TOP_SPARES)/results/5_5_spares_in.odb
+	cp $(TOP_ECO)/results/5_route.sdc $(TOP_SPARES)/results/
+	$(TOP_FLOW) RESULTS_DIR=$(TOP_SPARES)/results LOG_DIR=$(TOP_SPARES)/logs REPORTS_DIR=$(TOP_SPARES)/reports \
+	  OBJECTS_DIR=$(TOP_SPARES)/objects run RUN_SCRIPT=$(abspath flow/riu_top/spares.tcl) RUN_LOG_NAME_STEM=spares \
+	  RIU_SPARE_PITCH=$(TOP_SPARE_PITCH) RIU_SPARE_EXTRA='$(TOP_SPARE_EXTRA)' RIU_SPARE_RECORD=$(TOP_SPARES)/spares.tsv \
+	  RIU_SPARE_SITES=$(TOP_SPARES)/sites.tsv RIU_SPARE_NETS=$(TOP_SPARES)/nets.txt > /dev/null
+	$(call held_route,$(TOP_FLOW),$(TOP_SPARES),$(TOP_SPARES)/results/5_5_spares_placed.def,$(TOP_SPARES)/nets.txt,$(TOP_SPARES)/results/5_5_spares.odb)
+	cp $(TOP_SPARES)/results/5_5_spares.odb $(TOP_RESULTS)/5_route.odb
+	cp $(TOP_SPARES)/results/spliced.def $@
+	grep -E '^(summary|displaced)' $(TOP_SPARES)/spares.tsv
+	tail -n 1 $(TOP_SPARES)/nets_changed.txt
+
+spares-top: $(TOP_SPARES)/riu_top.def
+
 # Final database, extraction and the GDS with the slices' own layout merged in
 # The slice's own abstract must equal the one the top was laid out against.
 TOP_FINAL := $(TOP_BUILD)/final
 
-$(TOP_BUILD)/final.sha256: $(TOP_BUILD)/eco.sha256 FORCE
-	$(call stamp,$(TOP_BUILD)/eco.sha256 $(wildcard $(SLICE_FINAL)/riu_slice.gds) \
+$(TOP_BUILD)/final.sha256: $(TOP_BUILD)/spares.sha256 FORCE
+	$(call stamp,$(TOP_BUILD)/spares.sha256 $(wildcard $(SLICE_FINAL)/riu_slice.gds) \
 	  flow/riu_top/pre_final_report.tcl flow/riu_top/post_final_report.tcl,)
 
-$(TOP_FINAL)/riu_top.gds: $(TOP_BUILD)/final.sha256 $(TOP_ECO)/riu_top.def
+$(TOP_FINAL)/riu_top.gds: $(TOP_BUILD)/final.sha256 $(TOP_SPARES)/riu_top.def
 	@test -f $(SLICE_FINAL)/riu_slice.gds || { echo 'gds-top: no routed slice; run make views-slice first'; exit 1; }
 	@cmp -s $(TOP_SLICE_VIEWS)/riu_slice.lef $(SLICE_VIEWS)/riu_slice.lef \
 	  || { echo 'gds-top: the slice abstract differs from the one the top was laid out against'; exit 1; }

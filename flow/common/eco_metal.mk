@@ -1,0 +1,72 @@
+# Routing of a few nets on a routed level with every other wire held, and the
+# metal-only change stage of both levels
+
+# Route the nets listed in NETS of PATCHED_DEF in a session of their own, where
+# every other net is special wiring, splice their wires into PATCHED_DEF, and
+# make a database of it. The nets whose wires differ from PATCHED_DEF's are
+# listed in FOLDER/nets_changed.txt; a net outside NETS among them fails.
+# $(call held_route,FLOW,FOLDER,PATCHED_DEF,NETS,OUT_DB)
+define held_route
+	$(1) RESULTS_DIR=$(2)/results LOG_DIR=$(2)/logs REPORTS_DIR=$(2)/reports OBJECTS_DIR=$(2)/objects \
+	  run RUN_SCRIPT=$(abspath scripts/route_held.tcl) RUN_LOG_NAME_STEM=route_held \
+	  RIU_HELD_DEF=$(3) RIU_HELD_NETS=$(4) RIU_HELD_OUT=$(2)/results/route_held.def > /dev/null
+	$(PYTHON) scripts/def_splice.py --patched $(3) --routed $(2)/results/route_held.def --nets $(4) \
+	  --out $(2)/results/spliced.def
+	$(PYTHON) scripts/def_compare_nets.py $(3) $(2)/results/spliced.def --allow $(4) > $(2)/nets_changed.txt
+	$(1) RESULTS_DIR=$(2)/results LOG_DIR=$(2)/logs REPORTS_DIR=$(2)/reports OBJECTS_DIR=$(2)/objects \
+	  run RUN_SCRIPT=$(abspath scripts/def_to_db.tcl) RUN_LOG_NAME_STEM=def_to_db \
+	  RIU_SPLICED_DEF=$(2)/results/spliced.def RIU_SPLICED_DB=$(5) > /dev/null
+endef
+HELD_ROUTE_SCRIPTS := scripts/route_held.tcl scripts/def_splice.py scripts/def_compare_nets.py scripts/def_to_db.tcl
+
+# Metal-only change: spares reconnected by the change file, the touched nets
+# routed with every other wire held, then the level's own last stages
+ECO_METAL_REACH := 30
+ECO_METAL_BUILD := $(BUILD)/eco_metal
+ECO_METAL_SCRIPTS := scripts/eco_metal.tcl $(HELD_ROUTE_SCRIPTS)
+
+# $(call eco_metal_edit,FLOW,ROUTED_DB,SDC,CHANGE,FOLDER)
+define eco_metal_edit
+rm -rf $(5) && mkdir -p $(5)/results $(5)/logs $(5)/reports $(5)/objects && cp $(2) $(5)/results/5_5_eco_metal_in.odb && cp $(3) $(5)/results/5_route.sdc && $(1) RESULTS_DIR=$(abspath $(5))/results LOG_DIR=$(abspath $(5))/logs REPORTS_DIR=$(abspath $(5))/reports OBJECTS_DIR=$(abspath $(5))/objects run RUN_SCRIPT=$(abspath scripts/eco_metal.tcl) RUN_LOG_NAME_STEM=eco_metal RIU_ECO_CHANGE=$(abspath $(4)) RIU_ECO_REACH=$(ECO_METAL_REACH) RIU_ECO_RECORD=$(abspath $(5))/eco_metal.tsv RIU_ECO_NETS=$(abspath $(5))/nets.txt > /dev/null
+endef
+
+# $(call eco_metal,FLOW,ROUTED_DB,SDC,CHANGE,FOLDER)
+define eco_metal
+	$(call eco_metal_edit,$(1),$(2),$(3),$(4),$(5))
+	$(call held_route,$(1),$(abspath $(5)),$(abspath $(5))/results/5_5_eco_metal_patched.def,$(abspath $(5))/nets.txt,$(abspath $(5))/results/5_route.odb)
+endef
+
+# A change file that the stage must refuse, with the reason it must give
+# $(call eco_metal_refused,FLOW,ROUTED_DB,SDC,CHANGE,FOLDER,REASON)
+define eco_metal_refused
+	@mkdir -p $(dir $(5))
+	@if { $(call eco_metal_edit,$(1),$(2),$(3),$(4),$(5)); } > $(5).log 2>&1; then \
+	  echo "eco-metal: $(4) was not refused"; exit 1; fi
+	@grep -q '^refused	$(6)' $(5)/eco_metal.tsv \
+	  || { echo "eco-metal: $(4) was refused for another reason"; tail -n 3 $(5).log; exit 1; }
+	@echo "eco-metal: $(4) refused, $$(cut -f 2 $(5)/eco_metal.tsv | tail -n 1)"
+endef
+
+# Slice: the stage's test change, a buffer of two spare inverters, and its two refusals
+ECO_METAL_SLICE := $(ECO_METAL_BUILD)/riu_slice
+ECO_METAL_SLICE_CHANGE := eco/riu_slice_buffer.txt
+
+$(ECO_METAL_BUILD)/riu_slice.sha256: FORCE
+	$(call stamp,$(ECO_METAL_SLICE_CHANGE) $(ECO_METAL_SCRIPTS) $(SLICE_RESULTS)/5_route.odb flow/riu_slice/post_final_report.tcl,$(ECO_METAL_REACH))
+
+$(ECO_METAL_SLICE)/final/riu_slice.gds: $(ECO_METAL_BUILD)/riu_slice.sha256 $(SLICE_FINAL)/riu_slice.gds
+	$(call eco_metal,$(SLICE_LATE_FLOW),$(SLICE_RESULTS)/5_route.odb,$(SLICE_RESULTS)/5_route.sdc,$(ECO_METAL_SLICE_CHANGE),$(ECO_METAL_SLICE))
+	$(SLICE_LATE_FLOW) RESULTS_DIR=$(abspath $(ECO_METAL_SLICE))/results LOG_DIR=$(abspath $(ECO_METAL_SLICE))/logs \
+	  REPORTS_DIR=$(abspath $(ECO_METAL_SLICE))/reports OBJECTS_DIR=$(abspath $(ECO_METAL_SLICE))/objects do-finish do-gds > /dev/null
+	mkdir -p $(@D)
+	cp $(ECO_METAL_SLICE)/results/6_final.def $(@D)/riu_slice.def
+	cp $(ECO_METAL_SLICE)/results/6_final.v $(@D)/riu_slice.v
+	strm2gds --no-timestamps $(ECO_METAL_SLICE)/results/6_final.gds $@
+	cat $(ECO_METAL_SLICE)/eco_metal.tsv $(ECO_METAL_SLICE)/nets_changed.txt $(ECO_METAL_SLICE)/reports/6_timing_summary.rpt
+
+.PHONY: eco-metal-slice eco-metal-slice-refusals eco-metal-top eco-metal-top-refusals
+eco-metal-slice: $(ECO_METAL_SLICE)/final/riu_slice.gds
+
+eco-metal-slice-refusals: $(SLICE_FINAL)/riu_slice.gds
+	$(call eco_metal_refused,$(SLICE_LATE_FLOW),$(SLICE_RESULTS)/5_route.odb,$(SLICE_RESULTS)/5_route.sdc,tests/eco_metal/beyond_reach.txt,$(ECO_METAL_BUILD)/refused_reach,no free spare of the function xnor2 within $(ECO_METAL_REACH) um)
+	$(call eco_metal_refused,$(SLICE_LATE_FLOW),$(SLICE_RESULTS)/5_route.odb,$(SLICE_RESULTS)/5_route.sdc,tests/eco_metal/no_net.txt,$(ECO_METAL_BUILD)/refused_net,net _9999999_ does not exist)
