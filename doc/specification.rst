@@ -564,6 +564,127 @@ directly, which is why the channel is at least about 20 um tall. ``cmpl_``
 sits on the leg's south edge with its register beside the pins. The flit and
 acknowledgment ports face the link controller in the notch.
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry groups of spare cells, so that a logic fix after tape-out
+needs new metal masks only. A group holds the functions that a fix in this
+design most often needs, in the drive strengths that synthesis chose for the
+same logic. The slice's netlist is mostly scan flops, inverters and buffers,
+XOR gates for the filter's hashes and compares, and AND-OR gates for the
+drain's selects. The spine adds the fence's counters and the flit merge's
+selects. The review's findings fell on fence accounting, the counters, the
+drain and packer, the port handshakes and the reset gating, which need
+gates, selects, compares and an occasional register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - role
+     - cell
+     - inputs tied
+     - why
+   * - ``inv_a``, ``inv_b``
+     - INVx2
+     - low
+     - a lost inversion, a polarity fix, or a pair as a delay buffer
+   * - ``buf``
+     - BUFx2
+     - low
+     - a buffer for a long or heavy net
+   * - ``nand2``, ``and2``
+     - NAND2x1, AND2x2
+     - high
+     - a missing qualifier on a valid, a ready or a reset
+   * - ``nor2``, ``or2``
+     - NOR2x1, OR2x2
+     - low
+     - a missing term in a condition or a combined reset
+   * - ``xor2``, ``xnor2``
+     - XOR2x1, XNOR2x1
+     - low
+     - a compare bit, a parity or an epoch toggle
+   * - ``ao22``, ``aoi22``, ``oai22``
+     - AO22x1, AOI22x1, OAI22x1
+     - low
+     - a 2:1 select (with ``inv_a`` for its select), or a two-term condition
+   * - ``ao21``
+     - AO21x1
+     - low
+     - a set or hold term added to an existing enable
+   * - ``dff``
+     - DFFHQNx1
+     - low (D and clock)
+     - one more pipeline or state bit
+   * - ``tielo``, ``tiehi``
+     - TIELOx1, TIEHIx1
+     - \-
+     - the group's own constants, which a fix can also take
+
+All are RVT cells of 0.27 um rows. The flop is the plain flop that the scan
+swap starts from (scripts/scan_swap.tcl), so a fix that uses it gets a flop
+of the same kind as the design's before the swap. A group is 6.6 um of row,
+about 1.78 um², with 14 logic cells and two tie cells.
+
+Every input of a spare is tied through its group's own tie cells, never to a
+rail, so that a metal change can lift it. Outputs are open. Gates and tie
+cells are ``dont_touch``. The flop is not, because a ``dont_touch`` flop
+stops the clock tree builder. Its clock is tied low like its data input
+rather than joined to the tree. A trial on the slice showed that sign-off's
+``constrained``, ``structure``, ``equiv`` and ``rtl`` checks accept a flop
+with a tied clock, and at the top the clock nets must not change after
+routing. A tied clock also costs no clock power. A fix that uses the flop
+clocks it from the nearest leaf net of the tree. The project's constraint
+guard (``riu_check_constraints`` in flow/common/guards.tcl) and the
+floorplan check (scripts/check_floorplan.py) pass over an unclocked or
+unchained flop only where its name is ``spare_gNN_dff``, and both are shown
+failing on a working register with the same fault (``make
+constraint-guard-bad-input`` and ``make floorplan-check-spare-bad-input``).
+Spare flops are not scan flops and are on no chain.
+
+Groups are placed from the data flow. A grid of squares of at most 25 um
+covers each level's logic, and each square that holds logic gets a group
+near its middle, pulled into the part of the square that holds cells. No
+cell is then farther than about 21 um from its square's group, within the
+30 um that a fix may reach. More groups go where a fix is likeliest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - where the groups go
+     - when
+   * - ``riu_slice``
+     - a grid of 3 x 6 squares over the logic column (as wide as the
+       globally placed cells and as tall as the rows), and one group each at
+       the centroids of the packer's registers (``u_drain.g_flit*``), the
+       drain queue (``u_drain.queue_*``) and the write-set control
+       (``u_writeset.*``)
+     - after global placement, before legalization, the tree and routing
+       (flow/riu_slice/post_global_place.tcl)
+   * - ``riu_top``
+     - a grid of 11 x 7 squares over the spine's cells, which puts groups
+       all along the spine channel and the leg, and one group each at the
+       centroids of the fence's per-epoch counters (``u_fence.outstanding*``),
+       the fence logic (``u_fence.*``) and the flit merge (``u_flit_merge.*``)
+     - on the routed top after ``eco-top``, in free sites with every other
+       cell locked (flow/riu_top/spares.tcl)
+
+At the top, fill is taken out, the groups are legalized with every other
+cell locked, and fill is put back. The tie nets are then routed in a session
+of their own in which every other net that lies away from the new pins is
+held as special wiring, the clock nets everywhere, and their wires are
+spliced back into the layout (scripts/route_held.tcl,
+scripts/def_splice.py). Every net whose wiring changed is listed by
+scripts/def_compare_nets.py and by sign-off's ``nets_rerouted``.
+
+``make spares-check`` measures the largest distance from any cell of a
+level to its nearest complete group, by query on the routed layout
+(scripts/check_spares.tcl), and fails above 30 um. ``make
+spares-check-bad-input`` shows it failing on the placed slice without its
+corner group ``g01``. The counts, areas and distances are in
+runs/spares_1.5.rst.
+
 Routing layers and power grid
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

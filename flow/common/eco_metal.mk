@@ -5,14 +5,18 @@
 # every other net is special wiring, splice their wires into PATCHED_DEF, and
 # make a database of it. The nets whose wires differ from PATCHED_DEF's are
 # listed in FOLDER/nets_changed.txt; a net outside NETS among them fails.
-# $(call held_route,FLOW,FOLDER,PATCHED_DEF,NETS,OUT_DB)
+# Signal nets with wires on M1 or M2 over the cells listed in FREE_CELLS, the
+# cells new to the layout, are routed again too (route_held.tcl).
+# $(call held_route,FLOW,FOLDER,PATCHED_DEF,NETS,OUT_DB,FREE_CELLS)
 define held_route
 	$(1) RESULTS_DIR=$(2)/results LOG_DIR=$(2)/logs REPORTS_DIR=$(2)/reports OBJECTS_DIR=$(2)/objects \
 	  run RUN_SCRIPT=$(abspath scripts/route_held.tcl) RUN_LOG_NAME_STEM=route_held \
-	  RIU_HELD_DEF=$(3) RIU_HELD_NETS=$(4) RIU_HELD_OUT=$(2)/results/route_held.def > /dev/null
-	$(PYTHON) scripts/def_splice.py --patched $(3) --routed $(2)/results/route_held.def --nets $(4) \
+	  RIU_HELD_DEF=$(3) RIU_HELD_NETS=$(4) RIU_HELD_OUT=$(2)/results/route_held.def \
+	  RIU_HELD_FREE_CELLS=$(6) RIU_HELD_FREED=$(2)/freed.txt > /dev/null
+	cat $(4) $(2)/freed.txt > $(2)/routed_nets.txt
+	$(PYTHON) scripts/def_splice.py --patched $(3) --routed $(2)/results/route_held.def --nets $(2)/routed_nets.txt \
 	  --out $(2)/results/spliced.def
-	$(PYTHON) scripts/def_compare_nets.py $(3) $(2)/results/spliced.def --allow $(4) > $(2)/nets_changed.txt
+	$(PYTHON) scripts/def_compare_nets.py $(3) $(2)/results/spliced.def --allow $(2)/routed_nets.txt > $(2)/nets_changed.txt
 	$(1) RESULTS_DIR=$(2)/results LOG_DIR=$(2)/logs REPORTS_DIR=$(2)/reports OBJECTS_DIR=$(2)/objects \
 	  run RUN_SCRIPT=$(abspath scripts/def_to_db.tcl) RUN_LOG_NAME_STEM=def_to_db \
 	  RIU_SPLICED_DEF=$(2)/results/spliced.def RIU_SPLICED_DB=$(5) > /dev/null
@@ -33,7 +37,7 @@ endef
 # $(call eco_metal,FLOW,ROUTED_DB,SDC,CHANGE,FOLDER)
 define eco_metal
 	$(call eco_metal_edit,$(1),$(2),$(3),$(4),$(5))
-	$(call held_route,$(1),$(abspath $(5)),$(abspath $(5))/results/5_5_eco_metal_patched.def,$(abspath $(5))/nets.txt,$(abspath $(5))/results/5_route.odb)
+	$(call held_route,$(1),$(abspath $(5)),$(abspath $(5))/results/5_5_eco_metal_patched.def,$(abspath $(5))/nets.txt,$(abspath $(5))/results/5_route.odb,/dev/null)
 endef
 
 # A change file that the stage must refuse, with the reason it must give
@@ -70,3 +74,47 @@ eco-metal-slice: $(ECO_METAL_SLICE)/final/riu_slice.gds
 eco-metal-slice-refusals: $(SLICE_FINAL)/riu_slice.gds
 	$(call eco_metal_refused,$(SLICE_LATE_FLOW),$(SLICE_RESULTS)/5_route.odb,$(SLICE_RESULTS)/5_route.sdc,tests/eco_metal/beyond_reach.txt,$(ECO_METAL_BUILD)/refused_reach,no free spare of the function xnor2 within $(ECO_METAL_REACH) um)
 	$(call eco_metal_refused,$(SLICE_LATE_FLOW),$(SLICE_RESULTS)/5_route.odb,$(SLICE_RESULTS)/5_route.sdc,tests/eco_metal/no_net.txt,$(ECO_METAL_BUILD)/refused_net,net _9999999_ does not exist)
+
+# Top: the same test change on a spine net, and the same refusals
+ECO_METAL_TOP := $(ECO_METAL_BUILD)/riu_top
+ECO_METAL_TOP_CHANGE := eco/riu_top_buffer.txt
+
+$(ECO_METAL_BUILD)/riu_top.sha256: FORCE
+	$(call stamp,$(ECO_METAL_TOP_CHANGE) $(ECO_METAL_SCRIPTS) $(TOP_RESULTS)/5_route.odb flow/riu_top/pre_final_report.tcl \
+	  flow/riu_top/post_final_report.tcl,$(ECO_METAL_REACH))
+
+$(ECO_METAL_TOP)/final/riu_top.gds: $(ECO_METAL_BUILD)/riu_top.sha256 $(TOP_FINAL)/riu_top.gds
+	$(call eco_metal,$(TOP_FLOW),$(TOP_RESULTS)/5_route.odb,$(TOP_RESULTS)/5_route.sdc,$(ECO_METAL_TOP_CHANGE),$(ECO_METAL_TOP))
+	$(TOP_FLOW) RESULTS_DIR=$(abspath $(ECO_METAL_TOP))/results LOG_DIR=$(abspath $(ECO_METAL_TOP))/logs \
+	  REPORTS_DIR=$(abspath $(ECO_METAL_TOP))/reports OBJECTS_DIR=$(abspath $(ECO_METAL_TOP))/objects \
+	  RIU_TOP_REPORTS=$(abspath $(ECO_METAL_TOP))/reports RIU_SLICE_GDS=$(SLICE_FINAL)/riu_slice.gds do-finish do-gds > /dev/null
+	mkdir -p $(@D)
+	cp $(ECO_METAL_TOP)/results/6_final.def $(@D)/riu_top.def
+	cp $(ECO_METAL_TOP)/results/6_final.v $(@D)/riu_top.v
+	cp $(ECO_METAL_TOP)/results/6_final.gds $@
+	cat $(ECO_METAL_TOP)/eco_metal.tsv $(ECO_METAL_TOP)/nets_changed.txt
+
+eco-metal-top: $(ECO_METAL_TOP)/final/riu_top.gds
+
+eco-metal-top-refusals: $(TOP_FINAL)/riu_top.gds
+	$(call eco_metal_refused,$(TOP_FLOW),$(TOP_RESULTS)/5_route.odb,$(TOP_RESULTS)/5_route.sdc,tests/eco_metal/top_beyond_reach.txt,$(ECO_METAL_BUILD)/refused_top_reach,no free spare of the function xnor2 within $(ECO_METAL_REACH) um)
+	$(call eco_metal_refused,$(TOP_FLOW),$(TOP_RESULTS)/5_route.odb,$(TOP_RESULTS)/5_route.sdc,tests/eco_metal/no_net.txt,$(ECO_METAL_BUILD)/refused_top_net,net _9999999_ does not exist)
+
+# Sign-off of a test layout: frozen against the level's own layout, with
+# equiv, rtl and slack. The configuration is the level's, with its files and
+# [frozen] replaced (scripts/eco_config.py).
+ECO_METAL_SIGNOFF_OUT ?= $(ECO_METAL_BUILD)/signoff
+# $(call eco_metal_signoff,LEVEL,FOLDER)
+define eco_metal_signoff
+	$(PYTHON) scripts/eco_config.py --config signoff/$(1).toml --layout build/$(1)/final --changed $(2)/final \
+	  --start build/$(1)/final/$(1).def --out $(ECO_METAL_BUILD)/$(1)_eco.toml
+	signoff run $(ECO_METAL_BUILD)/$(1)_eco.toml --only frozen,equiv,rtl,slack -j $(SIGNOFF_JOBS) --out $(ECO_METAL_SIGNOFF_OUT)/$(1)_eco
+	$(PYTHON) scripts/eco_figures.py $(ECO_METAL_SIGNOFF_OUT)/$(1)_eco/report.json
+endef
+
+.PHONY: eco-metal-signoff-slice eco-metal-signoff-top
+eco-metal-signoff-slice: eco-metal-slice
+	$(call eco_metal_signoff,riu_slice,$(ECO_METAL_SLICE))
+
+eco-metal-signoff-top: eco-metal-top
+	$(call eco_metal_signoff,riu_top,$(ECO_METAL_TOP))

@@ -94,5 +94,10 @@ foreach net [$block getNets] {
   }
 }
 close $channel
+set channel [open $::env(RIU_SPARE_CELLS) w]
+foreach spare $spares {
+  puts $channel [$spare getName]
+}
+close $channel
 write_db $::env(RESULTS_DIR)/5_5_spares_placed.odb
 write_def $::env(RESULTS_DIR)/5_5_spares_placed.def

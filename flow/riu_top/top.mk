@@ -151,8 +151,8 @@ $(TOP_SPARES)/riu_top.def: $(TOP_BUILD)/spares.sha256 $(TOP_ECO)/riu_top.def
 	$(TOP_FLOW) RESULTS_DIR=$(TOP_SPARES)/results LOG_DIR=$(TOP_SPARES)/logs REPORTS_DIR=$(TOP_SPARES)/reports \
 	  OBJECTS_DIR=$(TOP_SPARES)/objects run RUN_SCRIPT=$(abspath flow/riu_top/spares.tcl) RUN_LOG_NAME_STEM=spares \
 	  RIU_SPARE_PITCH=$(TOP_SPARE_PITCH) RIU_SPARE_EXTRA='$(TOP_SPARE_EXTRA)' RIU_SPARE_RECORD=$(TOP_SPARES)/spares.tsv \
-	  RIU_SPARE_SITES=$(TOP_SPARES)/sites.tsv RIU_SPARE_NETS=$(TOP_SPARES)/nets.txt > /dev/null
-	$(call held_route,$(TOP_FLOW),$(TOP_SPARES),$(TOP_SPARES)/results/5_5_spares_placed.def,$(TOP_SPARES)/nets.txt,$(TOP_SPARES)/results/5_5_spares.odb)
+	  RIU_SPARE_SITES=$(TOP_SPARES)/sites.tsv RIU_SPARE_NETS=$(TOP_SPARES)/nets.txt RIU_SPARE_CELLS=$(TOP_SPARES)/cells.txt > /dev/null
+	$(call held_route,$(TOP_FLOW),$(TOP_SPARES),$(TOP_SPARES)/results/5_5_spares_placed.def,$(TOP_SPARES)/nets.txt,$(TOP_SPARES)/results/5_5_spares.odb,$(TOP_SPARES)/cells.txt)
 	cp $(TOP_SPARES)/results/5_5_spares.odb $(TOP_RESULTS)/5_route.odb
 	cp $(TOP_SPARES)/results/spliced.def $@
 	grep -E '^(summary|displaced)' $(TOP_SPARES)/spares.tsv
