@@ -37,3 +37,11 @@ ci-layout:
 	@scripts/ci_step.sh $(CI_OUT) flit_checker_bad_input $(MAKE) --no-print-directory flit-checker-bad-input
 	@scripts/ci_step.sh $(CI_OUT) target_checks_bad_input $(MAKE) --no-print-directory check-targets-bad-input
 	@scripts/ci_step.sh $(CI_OUT) channel_tracks_bad_input $(MAKE) --no-print-directory channel-tracks-bad-input
+	@scripts/ci_step.sh $(CI_OUT) spares_check_placed $(MAKE) --no-print-directory spares-check-placed
+	@scripts/ci_step.sh $(CI_OUT) spares_check_bad_input $(MAKE) --no-print-directory spares-check-bad-input
+	@scripts/ci_step.sh $(CI_OUT) constraint_guard_bad_input $(MAKE) --no-print-directory constraint-guard-bad-input
+	@scripts/ci_step.sh $(CI_OUT) floorplan_check_spare_bad_input $(MAKE) --no-print-directory floorplan-check-spare-bad-input
+	@scripts/ci_step.sh $(CI_OUT) eco_figures_bad_input $(MAKE) --no-print-directory eco-figures-bad-input
+	@scripts/ci_step.sh $(CI_OUT) eco_metal_slice $(MAKE) --no-print-directory eco-metal-signoff-slice \
+	  ECO_METAL_SIGNOFF_OUT=$(abspath $(CI_OUT))
+	@scripts/ci_step.sh $(CI_OUT) eco_metal_slice_refusals $(MAKE) --no-print-directory eco-metal-slice-refusals

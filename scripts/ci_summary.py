@@ -21,6 +21,13 @@ EXPECTED = [
     "flit_checker_bad_input",
     "target_checks_bad_input",
     "channel_tracks_bad_input",
+    "spares_check_placed",
+    "spares_check_bad_input",
+    "constraint_guard_bad_input",
+    "floorplan_check_spare_bad_input",
+    "eco_figures_bad_input",
+    "eco_metal_slice",
+    "eco_metal_slice_refusals",
 ]
 
 out = pathlib.Path(sys.argv[1])

@@ -118,3 +118,12 @@ eco-metal-signoff-slice: eco-metal-slice
 
 eco-metal-signoff-top: eco-metal-top
 	$(call eco_metal_signoff,riu_top,$(ECO_METAL_TOP))
+
+# A run whose layout moved a cell must fail the figures' check (a hand-written report).
+.PHONY: eco-figures-bad-input
+eco-figures-bad-input:
+	@if $(PYTHON) scripts/eco_figures.py tests/eco_metal/moved_report.json > $(BUILD)/eco_figures_bad.log 2>&1; then \
+	  echo "eco-figures-bad-input: a moved cell passed"; exit 1; fi
+	@grep -q 'cells_moved is 1' $(BUILD)/eco_figures_bad.log \
+	  || { echo "eco-figures-bad-input: failed for another reason"; cat $(BUILD)/eco_figures_bad.log; exit 1; }
+	@echo "eco-figures-bad-input: a moved cell was rejected"
