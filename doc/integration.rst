@@ -731,6 +731,56 @@ nonzero slews the model moves less than the routed top does. For
 is 2.0 ps under the routed figure at 20 ps, 3.2 ps at 40 ps and 3.8 ps at 80
 and 160 ps. The GDS, DEF, netlist and SPEF are copied as signed off.
 
+Metal-only fixes
+----------------
+
+Both levels carry spare cells for a fix after tape-out: 21 groups in each
+slice and 32 in the spine, each with two inverters, a buffer, NAND2, NOR2,
+AND2, OR2, XOR2, XNOR2, AO22, AOI22, OAI22, AO21, a plain flop and its own
+tie cells (doc/specification.rst, Spare cells). Every cell of a level is
+within 30 um of a complete group. Spares are named ``spare_gNN_ROLE``, and a
+group's tie nets ``spare_gNN_low`` and ``spare_gNN_high``.
+
+A fix is asked for as a change file of a few lines, which names the spares
+by function and the nets and pins by name. For example, a buffer of two
+inverters on a net, as in eco/riu_slice_buffer.txt:
+
+::
+
+   spare first inv
+   spare second inv
+   net eco_buffer_middle
+   net eco_buffer_out
+   connect first/A _01585_
+   connect first/Y eco_buffer_middle
+   connect second/A eco_buffer_middle
+   connect second/Y eco_buffer_out
+   loads _01585_ eco_buffer_out
+
+``spare`` takes the nearest free spare of a function within 30 um of the
+pins of the nets that the change names, ``net`` makes a net, ``connect``
+puts a spare's pin on a net, lifting it from its tie, and ``loads`` moves
+every load of a net to another. The stage refuses a change that needs a
+function with no free spare within reach, or that names a net the layout
+does not have, and changes nothing then.
+
+``make eco-metal-slice`` and ``make eco-metal-top`` (flow/common/eco_metal.mk)
+make the change on the level's routed database in build/eco_metal/, route
+the touched nets in a session where every other net is held as it is, and
+run the level's last stages to a new GDS. No cell is added, moved or
+resized, and fill stays. The new wiring may use every routing layer of the
+level: M1 to M5 in the slice and M1 to M7 at the top. A fix therefore
+changes metal and via masks only. A slice fix changes all four copies of the
+slice, since they are one block, and the top must be timed again with the
+slice's new views. ``make eco-metal-signoff-slice`` and
+``eco-metal-signoff-top`` then run the sign-off command's ``frozen`` check
+against the level's release layout, with ``base_layers``, ``pins`` and
+``outline`` kept, and its ``equiv``, ``rtl`` and ``slack`` checks. The test
+changes keep the function, so ``equiv`` compares with the level's own
+synthesized netlist. A fix that changes the function is compared with the
+netlist of its changed RTL, and needs the level's whole sign-off run on the
+new layout.
+
 Results
 -------
 

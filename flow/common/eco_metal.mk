@@ -55,7 +55,7 @@ endef
 ECO_METAL_SLICE := $(ECO_METAL_BUILD)/riu_slice
 ECO_METAL_SLICE_CHANGE := eco/riu_slice_buffer.txt
 
-$(ECO_METAL_BUILD)/riu_slice.sha256: FORCE
+$(ECO_METAL_BUILD)/riu_slice.sha256: $(SLICE_FINAL)/riu_slice.gds FORCE
 	$(call stamp,$(ECO_METAL_SLICE_CHANGE) $(ECO_METAL_SCRIPTS) $(SLICE_RESULTS)/5_route.odb flow/riu_slice/post_final_report.tcl,$(ECO_METAL_REACH))
 
 $(ECO_METAL_SLICE)/final/riu_slice.gds: $(ECO_METAL_BUILD)/riu_slice.sha256 $(SLICE_FINAL)/riu_slice.gds
@@ -79,7 +79,7 @@ eco-metal-slice-refusals: $(SLICE_FINAL)/riu_slice.gds
 ECO_METAL_TOP := $(ECO_METAL_BUILD)/riu_top
 ECO_METAL_TOP_CHANGE := eco/riu_top_buffer.txt
 
-$(ECO_METAL_BUILD)/riu_top.sha256: FORCE
+$(ECO_METAL_BUILD)/riu_top.sha256: $(TOP_FINAL)/riu_top.gds FORCE
 	$(call stamp,$(ECO_METAL_TOP_CHANGE) $(ECO_METAL_SCRIPTS) $(TOP_RESULTS)/5_route.odb flow/riu_top/pre_final_report.tcl \
 	  flow/riu_top/post_final_report.tcl,$(ECO_METAL_REACH))
 
