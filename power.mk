@@ -3,7 +3,9 @@
 POWER_SIGNOFF ?= $(SIGNOFF_OUT)/riu_slice
 POWER_OUT ?= $(BUILD)/power
 POWER_BAD := $(BUILD)/power-bad-input
-POWER_TABLE = $(PYTHON) scripts/power_table.py --threads $(RIU_THREADS)
+# the run as the table's header names it
+POWER_RUN ?= the sign-off run of riu_slice at commit $(shell git rev-parse --short HEAD)
+POWER_TABLE = $(PYTHON) scripts/power_table.py --threads $(RIU_THREADS) --run '$(POWER_RUN)'
 power_comma := ,
 
 .PHONY: power-table power-table-bad-input
