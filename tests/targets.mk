@@ -2,6 +2,8 @@
 
 .PHONY: flat-timing check-targets check-targets-bad-input channel-tracks-eco
 
+comma := ,
+
 FLAT_OUT ?= $(BUILD)/flat_timing
 FLAT_TOP_NETLIST ?= $(TOP_FINAL)/riu_top.v
 FLAT_TOP_SPEF ?= $(TOP_FINAL)/riu_top.spef
@@ -71,6 +73,7 @@ check-targets-bad-input:
 	$(call expect_failure,slvt,slvt,^FAIL slvt riu_slice: 30.0%,--slice-netlist tests/cases/slice_slvt.v --top-netlist tests/cases/top_slvt.v --lef $(FLAT_LEFS))
 	$(call expect_failure,unparsed,insertion,^FAIL insertion cannot parse,--flat tests/cases/flat_unparsed)
 	$(call expect_failure,missing,port_budgets,^FAIL port_budgets no report,--flat $(BUILD)/check-targets-bad-input/none)
+	$(call expect_failure,untimed,insertion,^FAIL insertion 1 registers without a clock arrival in func$(comma) u_slice3/count_high_q,--flat tests/cases/flat_untimed)
 
 # Scan inputs that the router's timer checks for hold, by level, mode and corner. Sign-off's own counts are in
 # its timing records (timing/MODE/CORNER/sta.tsv).
