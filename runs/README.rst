@@ -469,8 +469,57 @@ give the paths, the cause and the fix.
      - 2,542 in 94.8 x 137.2
      - `power_1.4.rst`_
 
+   * - 2026-12-24
+     - 76d42e4 (working tree)
+     - ``riu_slice``, 18 spare groups on a grid over the globally placed
+       cells
+     - GDS and sign-off (PASS)
+     - +66.4 (sign-off)
+     - 0
+     - +12.1 (sign-off)
+     - none
+     - 0 (router and deck)
+     - 2,564 in 94.8 x 137.2; 134 cells beyond 30 um of a group
+     - `spares_1.5.rst`_
+   * - 2026-12-24
+     - 76d42e4 (working tree)
+     - ``riu_slice``, 27 spare groups on a grid over every row
+     - GDS
+     - +51.7 (flow)
+     - 0
+     - +13.0 (flow)
+     - none
+     - 0 (router)
+     - 1,713 hold buffers, over the guard
+     - `spares_1.5.rst`_
+   * - 2026-12-24
+     - d9e7432
+     - ``riu_slice``, 21 spare groups on a grid over the logic column
+       (release 1.5)
+     - GDS and sign-off (PASS); the top's flat checks 12 of 12
+     - +61.1 (sign-off)
+     - 0
+     - +12.6 (sign-off)
+     - none
+     - 0 (router and deck)
+     - 2,580 in 94.8 x 137.2
+     - `spares_1.5.rst`_
+   * - 2026-12-24
+     - d9e7432
+     - ``riu_top``, release 1.4's layout with 32 spare groups after the ECO
+       (release 1.5)
+     - GDS and sign-off (PASS)
+     - +105.4 (sign-off)
+     - 0
+     - +21.5 (sign-off)
+     - none in the spares' route
+     - 0 (router and deck)
+     - 4,363 in the notched 265.2 x 300.2
+     - `spares_1.5.rst`_
+
 .. _eco_1.3.rst: eco_1.3.rst
 .. _power_1.4.rst: power_1.4.rst
+.. _spares_1.5.rst: spares_1.5.rst
 
 Release 1.3 (commit 5ea7a1a) was run again from a fresh clone with ``make
 signoff SIGNOFF_FLAGS=--release``, with the same DEFs and every check
@@ -478,6 +527,9 @@ passing (`release_1.3.txt <release_1.3.txt>`_).
 Release 1.4 (commit 66b1250) was run from a fresh clone in the same way,
 with the same DEFs and slice GDS as the working build and every check
 passing (`release_1.4.txt <release_1.4.txt>`_).
+Release 1.5 (commit d9e7432) was run from a fresh clone in the same way
+(`release_1.5.txt <release_1.5.txt>`_).
+
 .. _slice_fd48_scan.rst: slice_fd48_scan.rst
 .. _slice_place_fd40.rst: slice_place_fd40.rst
 .. _slice_place_fd48.rst: slice_place_fd48.rst
