@@ -785,11 +785,13 @@ Results
 -------
 
 Every measured figure of the layout stands here, with the run that made it.
-They are from release 1.4's layout: the top's layout of commit 4e7d0d1
-(release 1.2's layout with release 1.3's ECO, runs/eco_1.3.rst), unchanged,
-with the slice of commit b2b20fe, whose SRAMs are clocked through their own
-clock gates (runs/power_1.4.rst). Each is replaced here after a new layout
-run. Both levels' sign-off runs were made on b2b20fe.
+They are from release 1.5's layout (commit d9e7432): the top's layout of
+release 1.4, unchanged, with 32 spare groups put in after release 1.3's ECO,
+and the slice of release 1.4 with 21 spare groups (runs/spares_1.5.rst).
+Both levels' sign-off runs were made on d9e7432. The rows on output paths
+and on paths through the SRAMs were read from release 1.4's runs on b2b20fe
+and were not read again, and say so. Each is replaced here after a new
+layout run.
 Figures marked as estimates rest on the SRAMs' typical-only timing view or
 on the 1.8 mW counted for each SRAM.
 
@@ -802,81 +804,81 @@ on the 1.8 mW counted for each SRAM.
      - run
    * - setup slack, ``func`` at SS
      - 0
-     - +107.3 ps (``u_flit_merge.sent_sharers[0]`` into
-       ``u_fence.outstanding[41]``)
-     - sign-off of ``riu_top`` at commit b2b20fe (runs/signoff_riu_top.txt)
+     - +105.4 ps (``u_flit_merge.sent_sharers[0]`` into
+       ``u_fence.outstanding[48]``)
+     - sign-off of ``riu_top`` at commit d9e7432 (runs/signoff_riu_top.txt)
    * - hold slack, both modes at FF
      - 0
      - +21.5 ps
-     - sign-off of ``riu_top`` at commit b2b20fe (runs/signoff_riu_top.txt)
+     - sign-off of ``riu_top`` at commit d9e7432 (runs/signoff_riu_top.txt)
    * - output paths against their budgets
      - 0
      - setup +120.0 ps at SS, hold +69.4 ps at FF
-     - sign-off of ``riu_top`` at commit b2b20fe (runs/signoff_riu_top.txt)
+     - sign-off of ``riu_top`` at commit b2b20fe, release 1.4 (not read again)
    * - flat setup at SS and hold at FF, both levels
      - 0
-     - +90.2 ps and +25.3 ps (+13.1 ps on scan)
-     - ``make check-targets`` on the layout of commit b2b20fe
+     - +89.8 ps and +25.1 ps (+13.0 ps on scan)
+     - ``make check-targets`` on the layout of commit d9e7432
        (runs/check_targets.txt)
    * - slice ports against the slice's budgets, all four placements
      - 0
-     - least margin +30.6 ps (input hold of ``u_slice3`` ``in_entry[24]``
-       at FF)
-     - ``make check-targets`` on the layout of commit b2b20fe
+     - least margin +31.7 ps (output hold of ``u_slice3`` ``dir_entry[27]``
+       at SS)
+     - ``make check-targets`` on the layout of commit d9e7432
        (runs/check_targets.txt)
    * - paths through the SRAMs, inside a slice
      - 0
      - setup +364.1 ps into an SRAM and +670.1 ps out of one at SS, hold
        +26.9 ps into one at FF (estimates)
-     - sign-off of ``riu_slice`` at commit b2b20fe, from its timing tables
+     - sign-off of ``riu_slice`` at commit b2b20fe, release 1.4, from its timing tables (not read again)
        (``timing/func/SS`` and ``FF``, ``sta.tsv``)
    * - t_mean, the mean clock arrival at the spine's registers
      -
-     - 413.8 ps at SS, 301.7 ps at TT, 236.1 ps at FF
-     - sign-off of ``riu_top`` at commit b2b20fe (runs/signoff_riu_top.txt), read from its clocks check
+     - 413.9 ps at SS, 301.8 ps at TT, 236.2 ps at FF
+     - sign-off of ``riu_top`` at commit d9e7432 (runs/signoff_riu_top.txt), read from its clocks check
    * - spread of the port registers' clock arrival about t_mean
      - 62.5 ps
-     - 34.4 ps at SS, 24.8 ps at TT, 19.5 ps at FF
-     - sign-off of ``riu_top`` at commit b2b20fe (runs/signoff_riu_top.txt), read from its clocks check
+     - 34.4 ps at SS, 25.4 ps at TT, 20.0 ps at FF
+     - sign-off of ``riu_top`` at commit d9e7432 (runs/signoff_riu_top.txt), read from its clocks check
    * - insertion delay across both levels, SS
      - 595 ps
-     - 489.9 ps
-     - ``make check-targets`` on the layout of commit b2b20fe
+     - 488.1 ps
+     - ``make check-targets`` on the layout of commit d9e7432
        (runs/check_targets.txt)
    * - skew across both levels, SS
      - 100 ps
-     - 57.4 ps
-     - ``make check-targets`` on the layout of commit b2b20fe
+     - 56.1 ps
+     - ``make check-targets`` on the layout of commit d9e7432
        (runs/check_targets.txt)
    * - tap-to-tap skew, SS
      - 25 ps
      - 0.6 ps
-     - ``make check-targets`` on the layout of commit b2b20fe
+     - ``make check-targets`` on the layout of commit d9e7432
        (runs/check_targets.txt)
    * - power at SS, sign-off workload
      -
      - 57.7 mW, of which 55.0 mW in the four slices at 13.7 mW each
        (estimate; release 1.3: 107.6 mW)
-     - sign-off of ``riu_top`` and of ``riu_slice`` at commit b2b20fe
+     - sign-off of ``riu_top`` and of ``riu_slice`` at commit d9e7432
        (runs/signoff_riu_top.txt, runs/signoff_riu_slice.txt)
    * - static drop in the top's grid, SS
      - 2% a rail
-     - 1.41% on ``VDD`` (8.86 mV), 1.57% on ``VSS`` (9.87 mV) (estimate)
-     - sign-off of ``riu_top`` at commit b2b20fe (runs/signoff_riu_top.txt)
+     - 1.55% (9.78 mV) on the worse rail (estimate)
+     - sign-off of ``riu_top`` at commit d9e7432 (runs/signoff_riu_top.txt)
    * - static drop inside a slice, SS
      - 1% a rail
-     - 0.14% on ``VDD``, 0.16% on ``VSS`` (estimate)
-     - sign-off of ``riu_slice`` at commit b2b20fe
+     - 0.20% (1.27 mV) on the worse rail (estimate)
+     - sign-off of ``riu_slice`` at commit d9e7432
        (runs/signoff_riu_slice.txt)
    * - timing models against the routed levels, every port, SS, TT and FF
      - 5 ps
-     - every item of both levels within, the top's 8,739 at worst 0.28 ps
-       optimistic (``scan_out``) and the slice's 5,556 at worst 0.12 ps
-       (``in_entry``). On release 1.2's layout 9 of the top's items were
+     - every item of both levels within, the top's 8,739 at worst 0.22 ps
+       optimistic (``flit_data``) and the slice's 5,556 at worst 0.10 ps
+       (``flit_credit``). On release 1.2's layout 9 of the top's items were
        outside, through full adders, at worst ``fence_valid`` setup 13.30 ps
-     - ``make handoff`` on the layout of commit b2b20fe (runs/handoff.txt)
+     - ``make handoff`` on the layout of commit d9e7432 (runs/handoff.txt)
    * - longest scan chain
      - 300 flops
      - 284 flops in the spine, 281 in a slice
-     - the scan flush of both levels in the release run of commit 66b1250
-       (runs/release_1.4.txt)
+     - the scan flush of both levels in the release run of commit d9e7432
+       (runs/release_1.5.txt)
