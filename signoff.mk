@@ -32,7 +32,6 @@ signoff-checks:
 	@scripts/ci_step.sh $(SIGNOFF_OUT) reset_xcheck $(MAKE) --no-print-directory reset-xcheck
 	@scripts/ci_step.sh $(SIGNOFF_OUT) reset_entry $(MAKE) --no-print-directory reset-entry
 	@scripts/ci_step.sh $(SIGNOFF_OUT) flit_checker $(MAKE) --no-print-directory flit-checker
-	@scripts/ci_step.sh $(SIGNOFF_OUT) eco_equivalence $(MAKE) --no-print-directory eco-equivalence
 	@scripts/ci_step.sh $(SIGNOFF_OUT) check_targets $(MAKE) --no-print-directory check-targets
 	@scripts/ci_step.sh $(SIGNOFF_OUT) floorplan_check $(MAKE) --no-print-directory floorplan-check
 	@scripts/ci_step.sh $(SIGNOFF_OUT) channel_tracks $(MAKE) --no-print-directory channel-tracks

@@ -2,8 +2,10 @@
 
 # Group mix: role, master, the level its inputs are tied to
 # The flop is the plain flop that the scan swap starts from. It is left off the
-# chains, and its clock is tied, so that a metal fix can clock it from a nearby
-# leaf net of the tree.
+# chains. Its clock is tied, so that a metal fix can clock it from a nearby leaf
+# net of the tree, unless ::riu_spare_clock names a clock net: a level whose
+# groups go in before its tree is built hangs the flops on that net, and the
+# tree builder then reaches them like any register.
 set ::riu_spare_mix {
   inv_a INVx2 low
   inv_b INVx2 low
@@ -22,6 +24,9 @@ set ::riu_spare_mix {
 }
 set ::riu_spare_flavour ASAP7_75t_R
 set ::riu_spare_pattern {spare_g*}
+if {![info exists ::riu_spare_clock]} {
+  set ::riu_spare_clock {}
+}
 
 proc riu_spare_master {cell} {
   set master [[ord::get_db] findMaster ${cell}_$::riu_spare_flavour]
@@ -53,11 +58,37 @@ proc riu_spare_sites {basis pitch patterns} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
   set cells [riu_spare_own_cells]
+
+  # Global placement leaves some cells over the blocks, where no row runs and
+  # legalization will move them off, so a grid over cells counts only those
+  # that stand on a row.
+  if {$basis eq "cells"} {
+    set row_height [[[lindex [$block getRows] 0] getBBox] getDY]
+    set row_y0 [[$block getCoreArea] yMin]
+    set spans [dict create]
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      dict lappend spans [expr {([$box yMin] - $row_y0) / $row_height}] [list [$box xMin] [$box xMax]]
+    }
+  }
   set boxes {}
   foreach inst $cells {
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$basis eq "cells"} {
+      set on_row 0
+      set index [expr {($y - $row_y0) / $row_height}]
+      foreach span [expr {[dict exists $spans $index] ? [dict get $spans $index] : {}}] {
+        if {$x >= [lindex $span 0] && $x <= [lindex $span 1]} {
+          set on_row 1
+          break
+        }
+      }
+      if {!$on_row} {
+        continue
+      }
+    }
     lappend boxes [list $x $y $x $y]
   }
   set x0 1e12
@@ -196,7 +227,14 @@ proc riu_spare_group {index x y} {
   foreach {role cell level} $::riu_spare_mix {
     set inst [$block findInst ${prefix}_$role]
     foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      set clock_pin [expr {[[$iterm getMTerm] getSigType] eq "CLOCK"}]
+      if {$clock_pin && $::riu_spare_clock ne ""} {
+        set clock_net [$block findNet $::riu_spare_clock]
+        if {$clock_net eq "NULL"} {
+          error "spares: no clock net $::riu_spare_clock"
+        }
+        $iterm connect $clock_net
+      } elseif {[$iterm isInputSignal] || $clock_pin} {
         $iterm connect [dict get $ties $level]
       }
     }

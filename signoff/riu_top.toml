@@ -157,21 +157,6 @@ sources.VSS = [
   ["M9", 250.000, 154.000], ["M9", 250.000, 156.000], ["M9", 250.000, 158.000],
 ]
 
-# Release 1.3 is the routed layout of release 1.2 with the change of flow/riu_top/eco.tcl made on it.
-[frozen]
-start = "build/riu_top/fill/riu_top.def"
-keep = ["ports", "placement", "pins", "pin_order", "outline"]
-# The full adders on the input ports' paths whose carry drove nothing are taken out, since an XOR and an XNOR
-# now make their sum (review finding V-1 in doc/design_review.rst).
-except = [
-  "_18064_", "_18065_", "_18066_", "_18068_", "_18069_", "_18070_", "_18071_", "_18072_",
-  "_18074_", "_18075_", "_18076_", "_18078_", "_18079_", "_18080_", "_18081_", "_18082_",
-  "_22495_", "_22496_", "_22497_", "_22499_", "_22500_", "_22501_", "_22502_", "_22503_",
-  "_22505_", "_22506_", "_22507_", "_22509_", "_22510_", "_22511_", "_22512_", "_22513_",
-  "_22645_",
-]
-reason = "the full adders whose sum the ECO makes with XOR gates, so that the top's timing models hold at the ports"
-
 [[mode]]
 name = "func"
 sdc = ["constraints/riu_top.func.sdc"]

@@ -1,6 +1,6 @@
 # Scan shift through every chain of the routed levels, and the reset checks
 
-.PHONY: scan-shift-slice scan-shift-top scan-shift-bad-input reset-xcheck reset-xcheck-bad-input reset-entry reset-entry-bad-input eco-equivalence
+.PHONY: scan-shift-slice scan-shift-top scan-shift-bad-input reset-xcheck reset-xcheck-bad-input reset-entry reset-entry-bad-input
 .PHONY: flit-checker flit-checker-bad-input
 
 CHECKS_BUILD ?= $(BUILD)/checks
@@ -161,27 +161,3 @@ flit-checker-bad-input:
 	sed "s/^  assign credit_ok = .*;$$/  assign credit_ok = 1'b1;/" rtl/riu_drain.sv > $(FLIT_BAD)/credit/riu_drain.sv
 	$(call flit_checker_bad,credit,+test=credits,flit_valid: sent without a credit$$)
 	@echo "flit-checker-bad-input: a stray bit in an unused page slot and a flit sent without a credit were both rejected"
-
-# Release 1.3's ECO against release 1.2's routed netlist (flow/riu_top/eco.tcl). With its gate held open the
-# ECO'd netlist must equal release 1.2's, and as it stands it must differ, which shows that the check sees it.
-ECO_EQUIVALENCE := $(CHECKS_BUILD)/eco_equivalence
-ECO_NETLIST ?= $(TOP_ECO)/results/5_4_eco.v
-ECO_BASE_NETLIST ?= $(TOP_ECO)/results/5_4_eco_in.v
-ECO_GATES := 1
-ECO_BOXES := riu_slice
-ECO_BOX_FILES = $(SLICE_VIEWS)/riu_slice.v
-
-eco-equivalence:
-	@for netlist in $(ECO_NETLIST) $(ECO_BASE_NETLIST) $(ECO_BOX_FILES); do \
-	  test -f $$netlist || { echo "eco-equivalence: $$netlist is missing; run make gds-top first"; exit 1; }; done
-	@rm -rf $(ECO_EQUIVALENCE) && mkdir -p $(ECO_EQUIVALENCE)/open
-	$(PYTHON) scripts/eco_disable.py --netlist $(ECO_NETLIST) --out $(ECO_EQUIVALENCE)/open/riu_top.v \
-	  --points $(ECO_EQUIVALENCE)/points.tsv --expect $(ECO_GATES)
-	@cat $(ECO_EQUIVALENCE)/points.tsv
-	$(call equivalence_netlists,riu_top,$(ECO_BASE_NETLIST),$(ECO_EQUIVALENCE)/open/riu_top.v,$(ECO_BOXES),$(ECO_BOX_FILES),$(RIU_SLOW_LIBS),$(ECO_EQUIVALENCE)/open_check)
-	@status=0; $(call equivalence_netlists,riu_top,$(ECO_BASE_NETLIST),$(ECO_NETLIST),$(ECO_BOXES),$(ECO_BOX_FILES),$(RIU_SLOW_LIBS),$(ECO_EQUIVALENCE)/change_check) \
-	  > $(ECO_EQUIVALENCE)/change.log 2>&1 || status=$$?; \
-	  if [ $$status -ne 1 ]; then tail -n 20 $(ECO_EQUIVALENCE)/change.log; \
-	    echo "eco-equivalence: the ECO'd netlist against release 1.2's ended with exit $$status, not as a difference"; exit 1; fi
-	$(call equivalence_points,$(ECO_EQUIVALENCE)/change_check,eco_*,$(ECO_EQUIVALENCE)/differing.tsv)
-	@echo "eco-equivalence: equal to release 1.2 with the gate held open, and different with it in place, only through the ECO's cells"

@@ -1,6 +1,6 @@
 # Flat timing across both levels, and the targets that the sign-off command does not measure
 
-.PHONY: flat-timing check-targets check-targets-bad-input channel-tracks-eco
+.PHONY: flat-timing check-targets check-targets-bad-input
 
 comma := ,
 
@@ -122,10 +122,6 @@ CHANNEL_TRACKS = $(PYTHON) scripts/channel_tracks.py
 CHANNEL_LIMIT = 90
 channel-tracks: $(TOP_GRT)/riu_top.def
 	$(CHANNEL_TRACKS) --limit $(CHANNEL_LIMIT) layout=$(TOP_REPORTS)/grt_channel_tracks.tsv
-
-# The same table from the ECO's session, before its edits and after the global route of the changed nets
-channel-tracks-eco: $(TOP_ECO)/riu_top.def
-	$(CHANNEL_TRACKS) --limit $(CHANNEL_LIMIT) eco=$(TOP_ECO)/channel_tracks.tsv
 
 channel-tracks-bad-input:
 	@rm -rf $(BUILD)/channel-tracks-bad-input && mkdir -p $(BUILD)/channel-tracks-bad-input

@@ -32,5 +32,9 @@ RIU_SLOW_LIBS = \
 # for its reset synchronizer, whose two flops stay off the scan chains.
 RIU_NO_SCAN_TWIN = DFFHQx4* DFFLQ* DHL* DLL* SDFL*
 RIU_SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* $(RIU_NO_SCAN_TWIN) DFFASRHQN* SDFH*
-RIU_TOP_SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* $(RIU_NO_SCAN_TWIN) SDFH*
+# The top also bars the full adder: the router's timing-model writer drops FAx1's arc from CON to SN
+# (doc/design_review.rst, V-1; make check-views-full-adder), and make handoff writes the top's timing views
+# with it. Kept off the top, no full adder stands on a port path of the top's views. The slice's settings
+# are unchanged, so that its layout stays as released.
+RIU_TOP_SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* $(RIU_NO_SCAN_TWIN) SDFH* FAx1_ASAP7*
 RIU_FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* $(RIU_NO_SCAN_TWIN) DFFASRHQN* ICG*

@@ -51,6 +51,12 @@ export PLACE_DENSITY = 0.55
 export TNS_END_PERCENT = 100
 export SKIP_REPORT_METRICS = 1
 
+# spare groups after global placement (post_global_place.tcl): a grid of 25 um squares over the spine's cells,
+# and one group more at each register pattern's centroid. Their flops take the clock net before the tree.
+export RIU_SPARE_PITCH = 25
+export RIU_SPARE_EXTRA = u_fence.outstanding* u_fence.* u_flit_merge.*
+export RIU_SPARE_CLOCK ?= core_clk
+
 # scan: the spine's flops are swapped after the floorplan and stitched into chains 56 to 81 after a first
 # placement. Chains 0 to 55 pass straight through to the slices.
 export RIU_SCAN_FIRST_CHAIN = 56

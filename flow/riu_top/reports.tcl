@@ -108,13 +108,14 @@ proc riu_top_hold_buffers {} {
 }
 
 # Taps, the spine's registers and both levels' insertion and skew at each corner. The slices' registers lie
-# behind their clock pins by the insertion that each corner's view states. Spare flops have their clock tied.
+# behind their clock pins by the insertion that each corner's view states. The spine's spare flops hang on the
+# tree and count among its registers.
 proc riu_top_clock_summary {stage} {
   set report [open $::env(RIU_TOP_REPORTS)/${stage}_clock.txt w]
   set views [dict create slow $::env(RIU_SLICE_SLOW_LIB) fast $::env(RIU_SLICE_FAST_LIB)]
   set registers {}
   foreach pin [all_registers -clock_pins] {
-    if {[get_property [$pin instance] ref_name] ne "riu_slice" && ![string match spare_g*_dff [get_full_name [$pin instance]]]} {
+    if {[get_property [$pin instance] ref_name] ne "riu_slice"} {
       lappend registers $pin
     }
   }

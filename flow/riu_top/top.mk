@@ -1,6 +1,6 @@
 # riu_top layout from the floorplan to the GDS, included by the root Makefile
 
-.PHONY: slice-views-top floorplan-top place-top cts-top grt-top route-top eco-top spares-top gds-top picture-top picture-route-top
+.PHONY: floorplan-top place-top cts-top grt-top route-top gds-top picture-top picture-route-top
 
 TOP_BUILD := $(abspath $(BUILD))/riu_top
 TOP_RESULTS := $(TOP_BUILD)/results
@@ -9,23 +9,10 @@ TOP_PLACE := $(TOP_BUILD)/placed
 TOP_REPORTS := $(TOP_BUILD)/reports
 TOP_FLOW_SDC ?= constraints/riu_top.flow.sdc
 
-# The layout starts from release 1.2's netlist, kept in flow/riu_top/base, and release 1.3's change is made on
-# the routed layout (eco.tcl). make synth-top still synthesizes the RTL, and sign-off compares the two.
-TOP_BASE_NETLIST := $(BUILD)/riu_top/base/riu_top.v
-TOP_PLACE_NETLIST ?= $(TOP_BASE_NETLIST)
-
-$(TOP_BASE_NETLIST): flow/riu_top/base/riu_top.v.gz
-	mkdir -p $(@D) && gzip -dc $< > $@
-
-# Slice views: release 1.3's abstract and timing views (written by make views-slice at commit 8f3b3b8), which
-# the top's layout was built against. A later slice must keep that abstract, and sign-off times the top with
-# the slice's own views.
-TOP_SLICE_VIEWS := $(TOP_BUILD)/base/slice
-
-$(TOP_SLICE_VIEWS)/%: flow/riu_top/base/%.gz
-	mkdir -p $(@D) && gzip -dc $< > $@
-
-slice-views-top: $(TOP_SLICE_VIEWS)/riu_slice.lef $(TOP_SLICE_VIEWS)/riu_slice_SS.lib $(TOP_SLICE_VIEWS)/riu_slice_FF.lib
+# The layout starts from the top's own synthesis of the RTL (make synth-top), with the slice as a black box,
+# and reads the slice through the views that the slice's own layout writes (make views-slice).
+TOP_PLACE_NETLIST ?= $(TOP_NETLIST)
+TOP_SLICE_VIEWS := $(SLICE_VIEWS)
 
 TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/riu_top/config.mk \
@@ -44,9 +31,9 @@ TOP_FLOORPLAN_INPUTS := $(TOP_PLACE_NETLIST) $(TOP_CONSTRAINTS) $(TOP_SLICE_VIEW
   scripts/scan_swap.tcl tools/tools.mk
 TOP_PLACE_INPUTS := $(TOP_BUILD)/floorplan.sha256 flow/riu_top/top_guards.tcl \
   flow/riu_top/post_global_place_skip_io.tcl flow/riu_top/fifo_bands.tcl flow/riu_top/bus_drivers.tcl scripts/scan_stitch.tcl flow/riu_top/post_global_place.tcl \
-  flow/riu_top/post_detail_place.tcl
+  flow/riu_top/post_detail_place.tcl scripts/spares.tcl
 
-$(TOP_BUILD)/floorplan.sha256: $(TOP_PLACE_NETLIST) slice-views-top FORCE
+$(TOP_BUILD)/floorplan.sha256: $(TOP_PLACE_NETLIST) $(TOP_SLICE_VIEWS)/riu_slice.lef FORCE
 	$(call stamp,$(TOP_FLOORPLAN_INPUTS),$(RIU_FLOW_DONT_USE) $(TOP_SLICE_VIEWS))
 
 # The SDC is sourced from where it stands, because it finds the files it reads beside itself.
@@ -113,65 +100,15 @@ $(TOP_FILL)/riu_top.def: $(TOP_BUILD)/route.sha256 $(TOP_GRT)/riu_top.def
 	cp $(TOP_RESULTS)/5_3_fillcell.def $@
 	grep -E 'violations|Total wire length' $(TOP_BUILD)/logs/5_2_route.log | tail -n 3
 
-# Release 1.3's change, made on the routed layout of release 1.2 (flow/riu_top/eco.tcl)
-TOP_ECO ?= $(TOP_BUILD)/eco
-
-$(TOP_BUILD)/eco.sha256: $(TOP_BUILD)/route.sha256 FORCE
-	$(call stamp,$(TOP_BUILD)/route.sha256 flow/riu_top/eco.tcl flow/riu_top/pre_global_route.tcl \
-	  flow/riu_top/channel_tracks.tcl flow/common/guards.tcl tools/layout_hooks.tcl,)
-
-$(TOP_ECO)/riu_top.def: $(TOP_BUILD)/eco.sha256 $(TOP_FILL)/riu_top.def
-	rm -rf $(TOP_ECO) && mkdir -p $(TOP_ECO)/results $(TOP_ECO)/logs
-	cp $(TOP_FILL)/riu_top.odb $(TOP_ECO)/results/5_4_eco_in.odb
-	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO)/results/
-	$(TOP_FLOW) RESULTS_DIR=$(TOP_ECO)/results LOG_DIR=$(TOP_ECO)/logs REPORTS_DIR=$(TOP_ECO)/reports \
-	  OBJECTS_DIR=$(TOP_ECO)/objects run RUN_SCRIPT=$(abspath flow/riu_top/eco.tcl) RUN_LOG_NAME_STEM=eco \
-	  RIU_FLOW_DIR=$(abspath flow/riu_top) RIU_ECO_RECORD=$(TOP_ECO)/eco.tsv \
-	  RIU_ECO_CHANNEL=$(TOP_ECO)/channel_tracks.tsv
-	cp $(TOP_ECO)/results/5_4_eco.odb $(TOP_ECO)/riu_top.odb
-	cp $(TOP_ECO)/results/5_4_eco.def $@
-	cp $(TOP_ECO)/results/5_4_eco.odb $(TOP_RESULTS)/5_route.odb
-	cat $(TOP_ECO)/eco.tsv
-
-eco-top: $(TOP_ECO)/riu_top.def
-
-# Spare groups on the routed top (spares.tcl) in free sites, no cell moved, and
-# their tie nets routed with every other wire held (flow/common/eco_metal.mk)
-TOP_SPARES := $(TOP_BUILD)/spares
-TOP_SPARE_PITCH := 25
-TOP_SPARE_EXTRA := u_fence.outstanding* u_fence.* u_flit_merge.*
-
-$(TOP_BUILD)/spares.sha256: $(TOP_BUILD)/eco.sha256 FORCE
-	$(call stamp,$(TOP_BUILD)/eco.sha256 flow/riu_top/spares.tcl flow/common/guards.tcl scripts/spares.tcl $(HELD_ROUTE_SCRIPTS),$(TOP_SPARE_PITCH) $(TOP_SPARE_EXTRA))
-
-$(TOP_SPARES)/riu_top.def: $(TOP_BUILD)/spares.sha256 $(TOP_ECO)/riu_top.def
-	rm -rf $(TOP_SPARES) && mkdir -p $(TOP_SPARES)/results $(TOP_SPARES)/logs
-	cp $(TOP_ECO)/results/5_4_eco.odb $(TOP_SPARES)/results/5_5_spares_in.odb
-	cp $(TOP_ECO)/results/5_route.sdc $(TOP_SPARES)/results/
-	$(TOP_FLOW) RESULTS_DIR=$(TOP_SPARES)/results LOG_DIR=$(TOP_SPARES)/logs REPORTS_DIR=$(TOP_SPARES)/reports \
-	  OBJECTS_DIR=$(TOP_SPARES)/objects run RUN_SCRIPT=$(abspath flow/riu_top/spares.tcl) RUN_LOG_NAME_STEM=spares \
-	  RIU_SPARE_PITCH=$(TOP_SPARE_PITCH) RIU_SPARE_EXTRA='$(TOP_SPARE_EXTRA)' RIU_SPARE_RECORD=$(TOP_SPARES)/spares.tsv \
-	  RIU_SPARE_SITES=$(TOP_SPARES)/sites.tsv RIU_SPARE_NETS=$(TOP_SPARES)/nets.txt RIU_SPARE_CELLS=$(TOP_SPARES)/cells.txt > /dev/null
-	$(call held_route,$(TOP_FLOW),$(TOP_SPARES),$(TOP_SPARES)/results/5_5_spares_placed.def,$(TOP_SPARES)/nets.txt,$(TOP_SPARES)/results/5_5_spares.odb,$(TOP_SPARES)/cells.txt)
-	cp $(TOP_SPARES)/results/5_5_spares.odb $(TOP_RESULTS)/5_route.odb
-	cp $(TOP_SPARES)/results/spliced.def $@
-	grep -E '^(summary|displaced)' $(TOP_SPARES)/spares.tsv
-	tail -n 1 $(TOP_SPARES)/nets_changed.txt
-
-spares-top: $(TOP_SPARES)/riu_top.def
-
 # Final database, extraction and the GDS with the slices' own layout merged in
-# The slice's own abstract must equal the one the top was laid out against.
 TOP_FINAL := $(TOP_BUILD)/final
 
-$(TOP_BUILD)/final.sha256: $(TOP_BUILD)/spares.sha256 FORCE
-	$(call stamp,$(TOP_BUILD)/spares.sha256 $(wildcard $(SLICE_FINAL)/riu_slice.gds) \
+$(TOP_BUILD)/final.sha256: $(TOP_BUILD)/route.sha256 FORCE
+	$(call stamp,$(TOP_BUILD)/route.sha256 $(wildcard $(SLICE_FINAL)/riu_slice.gds) \
 	  flow/riu_top/pre_final_report.tcl flow/riu_top/post_final_report.tcl,)
 
-$(TOP_FINAL)/riu_top.gds: $(TOP_BUILD)/final.sha256 $(TOP_SPARES)/riu_top.def
+$(TOP_FINAL)/riu_top.gds: $(TOP_BUILD)/final.sha256 $(TOP_FILL)/riu_top.def
 	@test -f $(SLICE_FINAL)/riu_slice.gds || { echo 'gds-top: no routed slice; run make views-slice first'; exit 1; }
-	@cmp -s $(TOP_SLICE_VIEWS)/riu_slice.lef $(SLICE_VIEWS)/riu_slice.lef \
-	  || { echo 'gds-top: the slice abstract differs from the one the top was laid out against'; exit 1; }
 	rm -rf $(TOP_FINAL) $(TOP_RESULTS)/6_*
 	$(TOP_FLOW) RIU_SLICE_GDS=$(SLICE_FINAL)/riu_slice.gds do-finish do-gds
 	mkdir -p $(TOP_FINAL)

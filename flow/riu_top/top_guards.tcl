@@ -6,11 +6,12 @@ proc riu_top_check_constraints {report} {
   check_setup -verbose -no_output_delay -multiple_clock -no_clock -unconstrained_endpoints -loops \
     -generated_clocks -clock_gating > $report
   check_setup -verbose -no_input_delay > $report.inputs
+  # the timer's own notes on the libraries, tagged in square brackets, are not findings
   set channel [open $report]
-  set gaps [string trim [read $channel]]
+  set gaps [join [lsearch -all -inline -not -regexp [split [string trim [read $channel]] \n] {^(\[|$)}] \n]
   close $channel
   set channel [open $report.inputs]
-  set inputs [lrange [split [string trim [read $channel]] \n] 1 end]
+  set inputs [lrange [lsearch -all -inline -not -regexp [split [string trim [read $channel]] \n] {^(\[|$)}] 1 end]
   close $channel
   file delete $report.inputs
   foreach port $inputs {
