@@ -26,7 +26,7 @@ CORNERS = ("SS", "FF")
 SLICES = ("u_slice0", "u_slice1", "u_slice2", "u_slice3")
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d")
 CHAIN_BUFFER = re.compile(r"^(BUF|HB\d|INV|CKINV|CKBUF)")
-SPARE_FLOP_CLOCK = re.compile(r"(^|/)spare_g\d+_dff/CLK$")
+SPARE_FLOP_CLOCK = re.compile(r"^u_slice\d/spare_g\d+_dff/CLK$")
 HOLD_BUFFER = re.compile(r"(^|[./])hold\d+$")
 PHYSICAL_ONLY = {"CORE SPACER", "CORE WELLTAP"}
 
@@ -120,7 +120,7 @@ def read_ports(flat, session):
 
 def timed_registers(flat):
     registers, _ = read_clock(flat, "riu_top.func.SS")
-    # a spare flop's clock is tied until a fix uses it
+    # a slice's spare flops have their clock tied until a fix uses them; the spine's hang on the tree
     registers = [register for register in registers if not SPARE_FLOP_CLOCK.search(register[1])]
     untimed = [pin for _, pin, early, late in registers if early is None or late is None]
     if untimed:

@@ -79,3 +79,22 @@ floorplan-check-spare-bad-input: $(SLICE_PLACE)/riu_slice.def
 	@grep -q '^FAIL .*flops without scan.*u_drain.unchained_q' $(SPARES_BUILD)/unchained.log \
 	  || { echo "floorplan-check-spare-bad-input: failed for another reason"; cat $(SPARES_BUILD)/unchained.log; exit 1; }
 	@echo "floorplan-check-spare-bad-input: u_drain.unchained_q rejected, the spare flops passed"
+
+# Nets for the metal-only stage's test change, by query on a routed level (scripts/eco_net_query.tcl)
+ECO_QUERY_DISTANCE := 10
+.PHONY: eco-net-query-slice eco-net-query-top
+eco-net-query-slice: $(SLICE_FINAL)/riu_slice.gds
+	@mkdir -p $(SPARES_BUILD)/query
+	$(SLICE_LATE_FLOW) run RUN_SCRIPT=$(abspath scripts/eco_net_query.tcl) RUN_LOG_NAME_STEM=eco_net_query \
+	  LOG_DIR=$(abspath $(SPARES_BUILD))/query REPORTS_DIR=$(abspath $(SPARES_BUILD))/query OBJECTS_DIR=$(abspath $(SPARES_BUILD))/query \
+	  RIU_QUERY_SPEF=$(SLICE_RESULTS)/6_final.spef RIU_QUERY_PATTERN='u_drain.*' RIU_QUERY_DISTANCE=$(ECO_QUERY_DISTANCE) \
+	  RIU_QUERY_OUT=$(abspath $(SPARES_BUILD))/query/riu_slice.tsv > /dev/null
+	head -n 4 $(SPARES_BUILD)/query/riu_slice.tsv
+
+eco-net-query-top: $(TOP_FINAL)/riu_top.gds
+	@mkdir -p $(SPARES_BUILD)/query
+	$(TOP_FLOW) run RUN_SCRIPT=$(abspath scripts/eco_net_query.tcl) RUN_LOG_NAME_STEM=eco_net_query \
+	  LOG_DIR=$(abspath $(SPARES_BUILD))/query REPORTS_DIR=$(abspath $(SPARES_BUILD))/query OBJECTS_DIR=$(abspath $(SPARES_BUILD))/query \
+	  RIU_QUERY_SPEF=$(TOP_RESULTS)/6_final.spef RIU_QUERY_PATTERN='u_flit_merge.*' RIU_QUERY_DISTANCE=$(ECO_QUERY_DISTANCE) \
+	  RIU_QUERY_OUT=$(abspath $(SPARES_BUILD))/query/riu_top.tsv > /dev/null
+	head -n 4 $(SPARES_BUILD)/query/riu_top.tsv

@@ -74,6 +74,7 @@ check-targets-bad-input:
 	$(call expect_failure,unparsed,insertion,^FAIL insertion cannot parse,--flat tests/cases/flat_unparsed)
 	$(call expect_failure,missing,port_budgets,^FAIL port_budgets no report,--flat $(BUILD)/check-targets-bad-input/none)
 	$(call expect_failure,untimed,insertion,^FAIL insertion 1 registers without a clock arrival in func$(comma) u_slice3/count_high_q,--flat tests/cases/flat_untimed)
+	$(call expect_failure,untimed_spine_spare,insertion,^FAIL insertion 1 registers without a clock arrival in func$(comma) spare_g01_dff/CLK,--flat tests/cases/flat_untimed_spine_spare)
 
 # Scan inputs that the router's timer checks for hold, by level, mode and corner. Sign-off's own counts are in
 # its timing records (timing/MODE/CORNER/sta.tsv).
