@@ -629,17 +629,26 @@ about 1.78 um², with 14 logic cells and two tie cells.
 Every input of a spare is tied through its group's own tie cells, never to a
 rail, so that a metal change can lift it. Outputs are open. Gates and tie
 cells are ``dont_touch``. The flop is not, because a ``dont_touch`` flop
-stops the clock tree builder. Its clock is tied low like its data input
-rather than joined to the tree. A trial on the slice showed that sign-off's
-``constrained``, ``structure``, ``equiv`` and ``rtl`` checks accept a flop
-with a tied clock, and at the top the clock nets must not change after
-routing. A tied clock also costs no clock power. A fix that uses the flop
-clocks it from the nearest leaf net of the tree. The project's constraint
-guard (``riu_check_constraints`` in flow/common/guards.tcl) and the
-floorplan check (scripts/check_floorplan.py) pass over an unclocked or
-unchained flop only where its name is ``spare_gNN_dff``, and both are shown
-failing on a working register with the same fault (``make
-constraint-guard-bad-input`` and ``make floorplan-check-spare-bad-input``).
+stops the clock tree builder.
+
+The flop's clock differs by level. In the slice it is tied low like its data
+input, because the slice's groups were added to a layout whose abstract and
+clock tree were already frozen, and a tied clock costs no clock power. A fix
+that uses a slice's spare flop clocks it from the nearest leaf net of the
+tree. In the spine the groups go in before the tree is built, so the flops
+hang on ``core_clk`` and the tree builder reaches them as it does every
+other register. A fix that uses one then needs no change to the clock
+tree, which is the riskiest part of a metal-only change. A trial with tied
+flops through global route (runs/top_1.6.rst) gave 40 clock buffers fewer
+but no better timing or hold-buffer count, so the clocked flops were kept.
+The project's constraint guard (``riu_check_constraints`` in
+flow/common/guards.tcl) and the flat timing check (scripts/check_targets.py)
+pass over an unclocked spare flop of the slice only, and the floorplan check
+(scripts/check_floorplan.py) over an unchained flop named ``spare_gNN_dff``.
+Each is shown failing on a working register with the same fault, and the
+flat timing check also on an unclocked spine spare flop (``make
+constraint-guard-bad-input``, ``make floorplan-check-spare-bad-input`` and
+``make check-targets-bad-input``).
 Spare flops are not scan flops and are on no chain.
 
 Groups are placed from the data flow. A grid of squares of at most 25 um
@@ -667,16 +676,12 @@ cell is then farther than about 21 um from its square's group, within the
        all along the spine channel and the leg, and one group each at the
        centroids of the fence's per-epoch counters (``u_fence.outstanding*``),
        the fence logic (``u_fence.*``) and the flit merge (``u_flit_merge.*``)
-     - on the routed top after ``eco-top``, in free sites with every other
-       cell locked (flow/riu_top/spares.tcl)
+     - after global placement, before legalization, the tree and routing
+       (flow/riu_top/post_global_place.tcl)
 
-At the top, fill is taken out, the groups are legalized with every other
-cell locked, and fill is put back. The tie nets are then routed in a session
-of their own in which every other net that lies away from the new pins is
-held as special wiring, the clock nets everywhere, and their wires are
-spliced back into the layout (scripts/route_held.tcl,
-scripts/def_splice.py). Every net whose wiring changed is listed by
-scripts/def_compare_nets.py and by sign-off's ``nets_rerouted``.
+At the top, a square counts only the cells that stand on a row after global
+placement. The global placer leaves some cells over the slices, and a group
+placed there would be moved to the nearest free row by legalization.
 
 ``make spares-check`` measures the largest distance from any cell of a
 level to its nearest complete group, by query on the routed layout

@@ -149,18 +149,41 @@ proc riu_overflow {report} {
   return [list $edges $worst]
 }
 
+# The router keeps the congestion markers of earlier routes in the database and writes them into a later
+# route's report when that route finds none of its own, so they are cleared before each route.
+proc riu_clear_route_markers {} {
+  foreach category [[ord::get_db_block] getMarkerCategories] {
+    if {[string match "Global route*" [$category getName]]} {
+      odb::dbMarkerCategory_destroy $category
+    }
+  }
+}
+
 proc riu_require_no_overflow {report final_report {allowed 0}} {
   file delete -force $report $final_report
+  riu_clear_route_markers
   global_route -start_incremental
   global_route -end_incremental -congestion_report_file $report
   lassign [riu_overflow $report] edges worst
   if {$edges > $allowed || $worst > 1} {
     puts "global route: $edges gcell edges over capacity after repair, routing again"
+    riu_clear_route_markers
     global_route -congestion_iterations 50 -congestion_report_file $final_report
     lassign [riu_overflow $final_report] edges worst
   }
   puts "global route: $edges gcell edges over capacity, by $worst tracks at most"
   if {$edges > $allowed || ($edges > 0 && $worst > 1)} {
     error "global route: overflow left, see $final_report"
+  }
+}
+
+# No gcell edge over capacity after an incremental route of a repair on the routed layout
+proc riu_end_incremental_route {report stage} {
+  file delete -force $report
+  global_route -end_incremental -congestion_report_file $report
+  lassign [riu_overflow $report] edges worst
+  puts "global route after $stage: $edges gcell edges over capacity"
+  if {$edges > 0} {
+    error "global route after $stage: $edges gcell edges over capacity, by $worst tracks at most, see $report"
   }
 }

@@ -1,3 +1,5 @@
+source $::env(RIU_COMMON)/guards.tcl
+
 # Routed slew repair
 # Global routing underestimates some long slice-bus nets that the router weaves through the channel's east end:
 # one BUFx4 on 150 um came out at 366 ps against 320 at SS, where the global route's wires gave it under
@@ -156,6 +158,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+riu_clear_route_markers
 global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin -verbose
 set new_insts {}
@@ -178,7 +181,7 @@ foreach inst $new_insts {
     }
   }
 }
-global_route -end_incremental
+riu_end_incremental_route $::env(REPORTS_DIR)/congestion_routed_hold.rpt "the routed hold repair"
 puts "routed hold: [llength $new_insts] hold buffers added, $rerouted nets routed again"
 if {[llength $new_insts]} {
   detailed_route {*}$::all_args
@@ -201,6 +204,7 @@ for {set round 1} {$round <= 3} {incr round} {
       lappend locked $inst
     }
   }
+  riu_clear_route_markers
   global_route -start_incremental
   set touched {}
   dict for {name master} $resize {
@@ -228,7 +232,7 @@ for {set round 1} {$round <= 3} {incr round} {
       }
     }
   }
-  global_route -end_incremental
+  riu_end_incremental_route $::env(REPORTS_DIR)/congestion_routed_slew_$round.rpt "routed slew round $round"
   detailed_route {*}$::all_args
 }
 set left [riu_top_slow_buffers $slew_limit $buffer_sizes]
