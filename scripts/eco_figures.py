@@ -1,17 +1,22 @@
 #!/usr/bin/env python3
-"""Figures of a metal-only change's sign-off run: what it changed, and that the run's four checks passed."""
+"""Figures of a metal-only change's sign-off run: what it changed, and that the run's checks passed."""
 
+import argparse
 import json
 import sys
 
-CHECKS = ["frozen", "equiv", "rtl", "slack"]
 FIGURES = ["cells_added", "cells_removed", "cells_resized", "cells_moved", "nets_rerouted",
            "setup_slack_ns", "hold_slack_ns"]
 
-report = json.load(open(sys.argv[1]))
+parser = argparse.ArgumentParser(description=__doc__)
+parser.add_argument("report", help="the run's report.json")
+parser.add_argument("--checks", default="frozen,equiv,rtl,slack", help="checks that the run was asked for")
+args = parser.parse_args()
+
+report = json.load(open(args.report))
 figures = report.get("figures", {})
 problems = []
-for check in CHECKS:
+for check in args.checks.split(","):
     status = report.get("checks", {}).get(check, {}).get("status", "not run")
     print(f"{check}\t{status}")
     if status != "pass":

@@ -100,16 +100,18 @@ eco-metal-top-refusals: $(TOP_FINAL)/riu_top.gds
 	$(call eco_metal_refused,$(TOP_FLOW),$(TOP_RESULTS)/5_route.odb,$(TOP_RESULTS)/5_route.sdc,tests/eco_metal/top_beyond_reach.txt,$(ECO_METAL_BUILD)/refused_top_reach,no free spare of the function xnor2 within $(ECO_METAL_REACH) um)
 	$(call eco_metal_refused,$(TOP_FLOW),$(TOP_RESULTS)/5_route.odb,$(TOP_RESULTS)/5_route.sdc,tests/eco_metal/no_net.txt,$(ECO_METAL_BUILD)/refused_top_net,net _9999999_ does not exist)
 
-# Sign-off of a test layout: frozen against the level's own layout, with
-# equiv, rtl and slack. The configuration is the level's, with its files and
-# [frozen] replaced (scripts/eco_config.py).
+# Sign-off of a test layout: frozen against the level's own layout, with the
+# checks in ECO_METAL_CHECKS. The configuration is the level's, with its files
+# and [frozen] replaced (scripts/eco_config.py). make signoff adds routing, drc
+# and lvs, which take about seven minutes more on the slice than CI can spend.
 ECO_METAL_SIGNOFF_OUT ?= $(ECO_METAL_BUILD)/signoff
+ECO_METAL_CHECKS ?= frozen,equiv,rtl,slack
 # $(call eco_metal_signoff,LEVEL,FOLDER)
 define eco_metal_signoff
 	$(PYTHON) scripts/eco_config.py --config signoff/$(1).toml --layout build/$(1)/final --changed $(2)/final \
 	  --start build/$(1)/final/$(1).def --out $(ECO_METAL_BUILD)/$(1)_eco.toml
-	signoff run $(ECO_METAL_BUILD)/$(1)_eco.toml --only frozen,equiv,rtl,slack -j $(SIGNOFF_JOBS) --out $(ECO_METAL_SIGNOFF_OUT)/$(1)_eco
-	$(PYTHON) scripts/eco_figures.py $(ECO_METAL_SIGNOFF_OUT)/$(1)_eco/report.json
+	signoff run $(ECO_METAL_BUILD)/$(1)_eco.toml --only $(ECO_METAL_CHECKS) -j $(SIGNOFF_JOBS) --out $(ECO_METAL_SIGNOFF_OUT)/$(1)_eco
+	$(PYTHON) scripts/eco_figures.py $(ECO_METAL_SIGNOFF_OUT)/$(1)_eco/report.json --checks $(ECO_METAL_CHECKS)
 endef
 
 .PHONY: eco-metal-signoff-slice eco-metal-signoff-top
@@ -119,7 +121,8 @@ eco-metal-signoff-slice: eco-metal-slice
 eco-metal-signoff-top: eco-metal-top
 	$(call eco_metal_signoff,riu_top,$(ECO_METAL_TOP))
 
-# A run whose layout moved a cell must fail the figures' check (a hand-written report).
+# A run whose layout moved a cell, and one that left out a check it was asked
+# for, must fail the figures' check (hand-written reports).
 .PHONY: eco-figures-bad-input
 eco-figures-bad-input:
 	@if $(PYTHON) scripts/eco_figures.py tests/eco_metal/moved_report.json > $(BUILD)/eco_figures_bad.log 2>&1; then \
@@ -127,3 +130,8 @@ eco-figures-bad-input:
 	@grep -q 'cells_moved is 1' $(BUILD)/eco_figures_bad.log \
 	  || { echo "eco-figures-bad-input: failed for another reason"; cat $(BUILD)/eco_figures_bad.log; exit 1; }
 	@echo "eco-figures-bad-input: a moved cell was rejected"
+	@if $(PYTHON) scripts/eco_figures.py tests/eco_metal/undecked_report.json --checks frozen,equiv,rtl,slack,routing,drc,lvs \
+	  > $(BUILD)/eco_figures_bad.log 2>&1; then echo "eco-figures-bad-input: a run without drc passed"; exit 1; fi
+	@grep -q 'eco_figures: drc not run$$' $(BUILD)/eco_figures_bad.log \
+	  || { echo "eco-figures-bad-input: failed for another reason"; cat $(BUILD)/eco_figures_bad.log; exit 1; }
+	@echo "eco-figures-bad-input: a run without drc was rejected"
