@@ -44,4 +44,5 @@ ci-layout:
 	@scripts/ci_step.sh $(CI_OUT) eco_figures_bad_input $(MAKE) --no-print-directory eco-figures-bad-input
 	@scripts/ci_step.sh $(CI_OUT) eco_metal_slice $(MAKE) --no-print-directory eco-metal-signoff-slice \
 	  ECO_METAL_SIGNOFF_OUT=$(abspath $(CI_OUT)) ECO_METAL_CHECKS=frozen,equiv,rtl,slack
-	@scripts/ci_step.sh $(CI_OUT) eco_metal_slice_refusals $(MAKE) --no-print-directory eco-metal-slice-refusals
+	@scripts/ci_step.sh $(CI_OUT) eco_metal_slice_refusals $(MAKE) --no-print-directory eco-metal-slice-refusals \
+	  eco-metal-func-patch-refusals
