@@ -775,11 +775,61 @@ slice, since they are one block, and the top must be timed again with the
 slice's new views. ``make eco-metal-signoff-slice`` and
 ``eco-metal-signoff-top`` then run the sign-off command's ``frozen`` check
 against the level's release layout, with ``base_layers``, ``pins`` and
-``outline`` kept, and its ``equiv``, ``rtl`` and ``slack`` checks. The test
-changes keep the function, so ``equiv`` compares with the level's own
-synthesized netlist. A fix that changes the function is compared with the
-netlist of its changed RTL, and needs the level's whole sign-off run on the
-new layout.
+``outline`` kept, and the checks named in ``ECO_METAL_CHECKS``. ``make
+signoff`` asks for ``frozen``, ``equiv``, ``rtl``, ``slack``, ``routing``,
+``drc`` and ``lvs``, because a change of metal alone is judged first by its
+wiring and the decks. CI asks for the first four on the slice, since ``drc``
+takes about seven minutes there. The buffer changes keep the function, so
+``equiv`` compares with the level's own synthesized netlist.
+
+Changes of function
+~~~~~~~~~~~~~~~~~~~
+
+The RTL, the model and the testbench cases of the release stay as they are,
+so that make still rebuilds the release layout. A fix that changes the
+function comes as two files in eco/: the change file for the spares, as
+above, and a unified diff against the project's root (``diff -u``, paths
+``a/rtl/...`` and ``b/rtl/...``) that makes the same change in the RTL. The
+testbench takes its expected results from the cases that model/riu_model.py
+writes into tests/cases, so a fix that changes what the ports show patches
+the model in the same diff. The diff may touch rtl/, model/ and tests/cases
+only. The stage refuses one that reaches anything else, the locked
+testbench in particular, and one whose hunks do not apply.
+
+The stage's test is eco/riu_slice_counter_bit.txt with
+eco/riu_slice_counter_bit.patch. One spare inverter goes between the port
+buffer and the hold buffer of ``rb_rdata[31]``, so every counter read of
+the slice returns bit 31 inverted. The diff inverts the same bit where
+rtl/riu_slice.sv drives ``rb_rdata``, and where the model gives a counter's
+value. No case counts to 2\ :sup:`31`, so bit 31 reads as 1 in every case,
+and the changes of ``LOGGED`` that the testbench measures stay as they
+were.
+
+``make eco-metal-func-signoff-slice`` does the following, all in
+build/eco_metal/riu_slice_func/:
+
+#. It makes the layout from the change file, as ``eco-metal-slice`` does
+   (layout/).
+#. It copies rtl/, model/ and tests/cases into tree/, applies the diff
+   there, and runs the patched model to write the cases again. The rest of
+   the tree links to the project.
+#. It synthesizes the patched RTL with the same synthesis as
+   ``make synth-slice`` (synth/).
+#. It writes the change's configuration and design json, with the changed
+   layout as ``def`` and ``gds``, the new netlist as ``synth``, and a
+   ``[frozen]`` table as above, and runs the sign-off command from tree/
+   with ``design``, ``bench`` and the checks in ``ECO_METAL_CHECKS``.
+
+The sign-off runs from tree/ because the testbench opens its cases under
+tests/cases of the folder that it runs in. ``bench`` and ``rtl`` then see
+the patched RTL and cases, and ``equiv`` the new netlist.
+``make eco-metal-func-slice-unpatched`` runs ``rtl`` on the same layout
+against the project's own RTL, and passes only when exactly the output
+``rb_rdata[31]`` differs. It shows that the layout really carries the new
+function. Another fix runs the same targets with ``ECO_METAL_FUNC_CHANGE``
+and ``ECO_METAL_FUNC_PATCH`` set to its files. A fix that is to be released
+needs the level's whole sign-off run on the new layout, and the top's run
+with the slice's new views.
 
 Results
 -------
