@@ -37,7 +37,9 @@ signoff-checks:
 	@scripts/ci_step.sh $(SIGNOFF_OUT) channel_tracks $(MAKE) --no-print-directory channel-tracks
 	@scripts/ci_step.sh $(SIGNOFF_OUT) shift_timing $(MAKE) --no-print-directory shift-timing
 	@scripts/ci_step.sh $(SIGNOFF_OUT) spares_check $(MAKE) --no-print-directory spares-check
-	@scripts/ci_step.sh $(SIGNOFF_OUT) eco_metal_slice $(MAKE) --no-print-directory eco-metal-signoff-slice eco-metal-func-signoff-slice \
+	@scripts/ci_step.sh $(SIGNOFF_OUT) eco_metal_slice $(MAKE) --no-print-directory eco-metal-signoff-slice \
+	  ECO_METAL_SIGNOFF_OUT=$(abspath $(SIGNOFF_OUT)) ECO_METAL_CHECKS=frozen,equiv,rtl,slack,routing,drc,lvs
+	@scripts/ci_step.sh $(SIGNOFF_OUT) eco_metal_func_slice $(MAKE) --no-print-directory eco-metal-func-signoff-slice \
 	  ECO_METAL_SIGNOFF_OUT=$(abspath $(SIGNOFF_OUT)) ECO_METAL_CHECKS=frozen,equiv,rtl,slack,routing,drc,lvs
 	@scripts/ci_step.sh $(SIGNOFF_OUT) eco_metal_top $(MAKE) --no-print-directory eco-metal-signoff-top \
 	  ECO_METAL_SIGNOFF_OUT=$(abspath $(SIGNOFF_OUT)) ECO_METAL_CHECKS=frozen,equiv,rtl,slack,routing,drc,lvs

@@ -7,7 +7,7 @@ import sys
 LEVELS = ["riu_slice", "riu_top"]
 CHECKS = [
     "scan_shift_slice", "scan_shift_top", "reset_xcheck", "reset_entry", "flit_checker", "check_targets", "floorplan_check",
-    "channel_tracks", "shift_timing", "spares_check", "eco_metal_slice", "eco_metal_top", "eco_metal_refusals",
+    "channel_tracks", "shift_timing", "spares_check", "eco_metal_slice", "eco_metal_func_slice", "eco_metal_top", "eco_metal_refusals",
 ]
 
 out = pathlib.Path(sys.argv[1])
