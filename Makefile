@@ -255,3 +255,10 @@ include tests/spares.mk
 include flow/common/eco_metal.mk
 include signoff.mk
 include power.mk
+
+# Equivalence of the routed top against the RTL, with the slices as black boxes and scan_en held 0,
+# once from a reset and once register by register
+.PHONY: equivalence-top
+equivalence-top: $(TOP_FINAL)/riu_top.gds
+	$(call equivalence_boxes,riu_top,$(TOP_RTL),$(TOP_FINAL)/riu_top.v,$(TOP_SYNTH)/stages,$(RIU_SLOW_LIBS),riu_slice,free,$(TOP_BUILD)/equivalence)
+	$(call equivalence_boxes,riu_top,$(TOP_RTL),$(TOP_FINAL)/riu_top.v,$(TOP_SYNTH)/stages,$(RIU_SLOW_LIBS),riu_slice,paired,$(TOP_BUILD)/equivalence_registers)
