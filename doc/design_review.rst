@@ -367,3 +367,45 @@ before the cause was traced.
        check-views-full-adder``. ``make handoff`` on the layout of 4e7d0d1
        closed it, and runs/handoff.txt records it beside the run on
        4bffdc1's layout that found it.
+
+Release 1.6 took the top back to a build from the RTL. The committed netlist
+and views that releases 1.3 to 1.5 had kept were read as a finding, and V-1
+was closed again without an ECO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - finding
+     - severity
+     - fix
+     - run or test
+   * - B-1
+     - The released top was not made from the repository's RTL. Releases
+       1.3 to 1.5 laid it out from release 1.2's synthesized netlist and
+       release 1.3's slice views, both committed in ``flow/riu_top/base``,
+       and made release 1.3's RTL change on the routed layout by hand.
+       ``make synth-top`` on the RTL at HEAD gave 14,568 cells, and the
+       layout was built from release 1.2's 14,581.
+     - serious
+     - Closed in release 1.6. The top's flow starts from ``make synth-top``
+       and reads the slice's own views, ``flow/riu_top/base`` and the ECO
+       stage are gone, and ``git ls-files`` holds no netlist, LEF,
+       Liberty, DEF, GDS or SPEF outside the SRAM model and the small test
+       inputs of ``tests/`` (runs/top_1.6.rst).
+     - sign-off's ``equiv`` and ``rtl`` on the new top, ``make
+       equivalence-top`` (runs/rtl_proof_1.6.rst), and the release run
+       from a fresh clone (runs/release_1.6.txt)
+   * - V-1
+     - As above: the router's model writer drops the full adder's arc from
+       ``CON`` to ``SN``. A fresh synthesis of the top maps full adders onto
+       the input ports' paths again.
+     - serious
+     - Closed for release 1.6 in the top's synthesis settings, which bar
+       ``FAx1`` (``RIU_TOP_SYNTH_DONT_USE`` in flow/common/asap7.mk), so
+       that no ECO is needed. The top then has 14,897 cells, 329 more. The
+       slice's settings are unchanged and its models were already within
+       0.51 ps. The writer's fault stays.
+     - ``make handoff`` with ``check-views`` at every port of both levels
+       (runs/handoff.txt), and ``make check-views-full-adder``, which still
+       fails on its nine-cell case

@@ -494,17 +494,15 @@ edges, against 97.37 ps (rise) and 92.08 ps (fall) in OpenSTA, and
 ``addend_in``'s falling hold as -48.78 ps against -41.83 ps. The target fails
 for as long as the model writer does.
 
-No setting of the writer mends this, so the fix is in the netlist. Release
-1.3's ECO (runs/eco_1.3.rst) makes the sum of every full adder on a path
-from an input port to its first register with an XOR2 and an XNOR2 of the
-adder's inputs, 34 adders in all, and removes the 33 whose carry drove
-nothing. No port's path runs through ``CON`` to ``SN`` any more, and on that
-layout the models hold every port of the top within 0.26 ps
-(runs/handoff.txt). ``fence_valid``'s rising setup now reads alike in the
-model and on the routed top. The slice has six ``FAx1``, and its models
-path that the check found wrong, and its models hold every port within
-0.21 ps. A later layout that puts an adder's sum on a port's path again
-would bring the fault back, and ``make check-views`` would fail on it.
+No setting of the writer mends this, so the fix is in the netlist. From
+release 1.6 the top's synthesis bars ``FAx1`` (``RIU_TOP_SYNTH_DONT_USE`` in
+flow/common/asap7.mk), and sums and carries are made of XOR, XNOR and
+majority gates, so no port's path runs through ``CON`` to ``SN``. Releases
+1.3 to 1.5 reached the same end by an ECO on release 1.2's routed layout
+(runs/eco_1.3.rst). The slice has six ``FAx1``, none of them on a port path
+that the check finds wrong, and its settings are unchanged. A later layout
+that puts an adder's sum on a port's path again would bring the fault back,
+and ``make check-views`` would fail on it.
 
 On release 1.2's layout (4bffdc1) nine items were outside the check's 5 ps,
 all inputs of the spine's ingress. An integrator who still holds release
