@@ -833,13 +833,12 @@ Results
 -------
 
 Every measured figure of the layout stands here, with the run that made it.
-They are from release 1.5's layout (commit d9e7432): the top's layout of
-release 1.4, unchanged, with 32 spare groups put in after release 1.3's ECO,
-and the slice of release 1.4 with 21 spare groups (runs/spares_1.5.rst).
-Both levels' sign-off runs were made on d9e7432. The rows on output paths
-and on paths through the SRAMs were read from release 1.4's runs on b2b20fe
-and were not read again, and say so. Each is replaced here after a new
-layout run.
+They are from release 1.6's layout: the top built from its own synthesis of
+the RTL against the slice's own views, with 32 spare groups placed in the
+flow, and release 1.5's slice (runs/top_1.6.rst). The sign-off runs and
+``make check-targets`` were made on commit e9ac823. The rows on paths
+through the SRAMs were read from release 1.4's slice runs on b2b20fe and
+were not read again, and say so.
 Figures marked as estimates rest on the SRAMs' typical-only timing view or
 on the 1.8 mW counted for each SRAM.
 
@@ -852,27 +851,27 @@ on the 1.8 mW counted for each SRAM.
      - run
    * - setup slack, ``func`` at SS
      - 0
-     - +105.4 ps (``u_flit_merge.sent_sharers[0]`` into
-       ``u_fence.outstanding[48]``)
-     - sign-off of ``riu_top`` at commit d9e7432 (runs/signoff_riu_top.txt)
+     - +111.0 ps (``u_slice0/scan_out[0]`` to its port), +162.1 ps on
+       other paths
+     - sign-off of ``riu_top`` at commit e9ac823 (runs/signoff_riu_top.txt)
    * - hold slack, both modes at FF
      - 0
      - +21.5 ps
-     - sign-off of ``riu_top`` at commit d9e7432 (runs/signoff_riu_top.txt)
+     - sign-off of ``riu_top`` at commit e9ac823 (runs/signoff_riu_top.txt)
    * - output paths against their budgets
      - 0
-     - setup +120.0 ps at SS, hold +69.4 ps at FF
-     - sign-off of ``riu_top`` at commit b2b20fe, release 1.4 (not read again)
+     - setup +111.0 ps at SS, hold +69.5 ps at FF
+     - sign-off of ``riu_top`` at commit e9ac823 (runs/signoff_riu_top.txt)
    * - flat setup at SS and hold at FF, both levels
      - 0
-     - +89.8 ps and +25.1 ps (+13.0 ps on scan)
-     - ``make check-targets`` on the layout of commit d9e7432
+     - +86.5 ps (+149.1 ps functional) and +25.1 ps (+13.0 ps on scan)
+     - ``make check-targets`` on the layout of commit e9ac823
        (runs/check_targets.txt)
    * - slice ports against the slice's budgets, all four placements
      - 0
-     - least margin +31.7 ps (output hold of ``u_slice3`` ``dir_entry[27]``
-       at SS)
-     - ``make check-targets`` on the layout of commit d9e7432
+     - least margin +29.4 ps (input hold of ``u_slice1`` ``in_entry[19]``
+       at FF)
+     - ``make check-targets`` on the layout of commit e9ac823
        (runs/check_targets.txt)
    * - paths through the SRAMs, inside a slice
      - 0
@@ -882,41 +881,41 @@ on the 1.8 mW counted for each SRAM.
        (``timing/func/SS`` and ``FF``, ``sta.tsv``)
    * - t_mean, the mean clock arrival at the spine's registers
      -
-     - 413.9 ps at SS, 301.8 ps at TT, 236.2 ps at FF
-     - sign-off of ``riu_top`` at commit d9e7432 (runs/signoff_riu_top.txt), read from its clocks check
+     - 402.0 ps at SS, 293.6 ps at TT, 230.2 ps at FF
+     - sign-off of ``riu_top`` at commit e9ac823 (runs/signoff_riu_top.txt), read from its clocks check
    * - spread of the port registers' clock arrival about t_mean
      - 62.5 ps
-     - 34.4 ps at SS, 25.4 ps at TT, 20.0 ps at FF
-     - sign-off of ``riu_top`` at commit d9e7432 (runs/signoff_riu_top.txt), read from its clocks check
+     - 22.6 ps at SS, 19.3 ps at TT, 17.1 ps at FF
+     - sign-off of ``riu_top`` at commit e9ac823 (runs/signoff_riu_top.txt), read from its clocks check
    * - insertion delay across both levels, SS
      - 595 ps
-     - 488.1 ps
-     - ``make check-targets`` on the layout of commit d9e7432
+     - 482.9 ps
+     - ``make check-targets`` on the layout of commit e9ac823
        (runs/check_targets.txt)
    * - skew across both levels, SS
      - 100 ps
-     - 56.1 ps
-     - ``make check-targets`` on the layout of commit d9e7432
+     - 60.8 ps
+     - ``make check-targets`` on the layout of commit e9ac823
        (runs/check_targets.txt)
    * - tap-to-tap skew, SS
      - 25 ps
-     - 0.6 ps
-     - ``make check-targets`` on the layout of commit d9e7432
+     - 0.3 ps
+     - ``make check-targets`` on the layout of commit e9ac823
        (runs/check_targets.txt)
    * - power at SS, sign-off workload
      -
      - 57.7 mW, of which 55.0 mW in the four slices at 13.7 mW each
        (estimate; release 1.3: 107.6 mW)
-     - sign-off of ``riu_top`` and of ``riu_slice`` at commit d9e7432
+     - sign-off of ``riu_top`` and of ``riu_slice`` at commit e9ac823
        (runs/signoff_riu_top.txt, runs/signoff_riu_slice.txt)
    * - static drop in the top's grid, SS
      - 2% a rail
-     - 1.55% (9.78 mV) on the worse rail (estimate)
-     - sign-off of ``riu_top`` at commit d9e7432 (runs/signoff_riu_top.txt)
+     - 1.47% (9.24 mV) on the worse rail (estimate)
+     - sign-off of ``riu_top`` at commit e9ac823 (runs/signoff_riu_top.txt)
    * - static drop inside a slice, SS
      - 1% a rail
      - 0.20% (1.27 mV) on the worse rail (estimate)
-     - sign-off of ``riu_slice`` at commit d9e7432
+     - sign-off of ``riu_slice`` at commit e9ac823
        (runs/signoff_riu_slice.txt)
    * - timing models against the routed levels, every port, SS, TT and FF
      - 5 ps

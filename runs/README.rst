@@ -516,10 +516,69 @@ give the paths, the cause and the fix.
      - 0 (router and deck)
      - 4,363 in the notched 265.2 x 300.2
      - `spares_1.5.rst`_
+   * - 2026-12-25
+     - 4800f2c without its row filter
+     - ``riu_top`` from its own synthesis (full adders barred), spares after
+       global placement, grid over every placed cell (52 groups)
+     - global route, stopped by the overflow guard
+     - +13.1 (flow, global route)
+     - 0
+     - not timed
+     - 1 edge in the report, an earlier route's marker
+     - not run
+     - not given
+     - `top_1.6.rst`_
+   * - 2026-12-25
+     - 4800f2c
+     - ``riu_top``, spare flops tied (a trial in a copy)
+     - global route
+     - -3.5 (flow, scan)
+     - -3.5
+     - 1,146 hold buffers
+     - none
+     - not run
+     - 4,368 (flow)
+     - `top_1.6.rst`_
+   * - 2026-12-25
+     - e9ac823
+     - ``riu_top`` from its own RTL, 32 spare groups after global placement,
+       spare flops on the tree (release 1.6)
+     - GDS and sign-off (PASS)
+     - +111.0 (sign-off)
+     - 0
+     - +21.5 (sign-off)
+     - none, also after the routed repairs
+     - 0 (router and deck)
+     - 4,337 in the notched 265.2 x 300.2
+     - `top_1.6.rst`_
+   * - 2026-12-25
+     - 3b2fad9
+     - ``riu_slice`` metal-only buffer test
+     - sign-off frozen to lvs (PASS)
+     - +61.0
+     - 0
+     - +12.6
+     - not run
+     - 0
+     - 2,623
+     - `eco_metal_1.6.rst`_
+   * - 2026-12-25
+     - 758b85d
+     - ``riu_slice`` counter-bit change of function
+     - sign-off design to lvs (PASS)
+     - +61.0
+     - 0
+     - +12.6
+     - not run
+     - 0
+     - 2,623
+     - `eco_metal_1.6.rst`_
 
 .. _eco_1.3.rst: eco_1.3.rst
 .. _power_1.4.rst: power_1.4.rst
 .. _spares_1.5.rst: spares_1.5.rst
+.. _top_1.6.rst: top_1.6.rst
+.. _eco_metal_1.6.rst: eco_metal_1.6.rst
 
 Release 1.3 (commit 5ea7a1a) was run again from a fresh clone with ``make
 signoff SIGNOFF_FLAGS=--release``, with the same DEFs and every check

@@ -21,16 +21,16 @@ riu_top,bench_flit_rate,1
 riu_top,bench_log_latency,6
 riu_top,bench_log_latency_contended,7
 riu_top,bench_log_rate,1
-riu_top,cell_area_um2,4363.18
+riu_top,cell_area_um2,4337.43
 riu_top,core_area_um2,40579.5
 riu_top,die_area_um2,79638.1
 riu_top,excepted_endpoints,8
 riu_top,exceptions,4
-riu_top,hold_slack_ns,0.021527
+riu_top,hold_slack_ns,0.021481
 riu_top,max_delays_ns,0.625
 riu_top,period_ns,1.25
-riu_top,power_mw,57.7137
-riu_top,setup_slack_ns,0.105404
-riu_top,synth_cells,14568
+riu_top,power_mw,57.6711
+riu_top,setup_slack_ns,0.110958
+riu_top,synth_cells,14897
 riu_top,timed_endpoints,31228
-riu_top,wire_length_um,523661
+riu_top,wire_length_um,511365
