@@ -7,8 +7,8 @@ Release 1.5 judged the metal-only test layouts with ``frozen``, ``equiv``,
 takes a change of function: a change file for the spares, and the same
 change as a patch to copies of the RTL and the model. Every run below is on
 the slice, rebuilt from a clean build folder with ``make views-slice``. Its
-GDS has the release's sha256 (d28bfd33...). The top was not run, because its
-layout is being rebuilt.
+GDS has the release's sha256 (d28bfd33...). The top's test ran on release
+1.6's new top layout (last section but one).
 
 Buffer test over seven checks
 -----------------------------
@@ -53,7 +53,9 @@ The stage took ``spare_g02_inv_b``, 14.8 um from the two pins of
 ``spare_g02_low``). The patched model wrote 11 of the 12 cases again with
 new expected register values. ``fences`` reads no counter and did not
 change. Synthesis of the patched RTL gave 11,089 cells against 11,620 for
-the release's RTL, with the same 3,933 registers.
+the release's RTL, with the same 3,933 registers and 0.4% less area
+(6,071.7 against 6,097.8 um2). Synthesis maps the two differently, and
+the cause was not looked into further.
 
 ::
 
@@ -130,11 +132,38 @@ The last runs the unpatched test on the release layout, whose ``rtl``
 passes (340 of 340 outputs), so the test fails. ``signoff lock`` passed
 after these changes, and no locked file was touched.
 
+Buffer test on the top
+----------------------
+
+The top's test change (eco/riu_top_buffer.txt) names ``_07208_``, the output
+of ``u_flit_merge.g_fifo[0].occupied[3]``, which ``make eco-net-query-top``
+lists first on release 1.6's netlist (920 ps of setup slack, 36 ps of hold,
+9 um from group 17). The stage took ``spare_g17_inv_a`` and ``_inv_b``, 8.4
+and 10.2 um away, and routed 4 nets again. Both refusals were shown on the
+same layout. Command, in the working build of e9ac823's layout::
+
+   make eco-metal-top eco-metal-top-refusals
+   make eco-metal-signoff-top ECO_METAL_CHECKS=frozen,equiv,rtl,slack,routing,drc,lvs SIGNOFF_JOBS=4
+
+::
+
+   PASS  frozen       3 of 3 items passed, 60 s
+   PASS  equiv        6 of 6 items passed, 80 s
+   PASS  slack        42 of 42 items passed, 184 s
+   PASS  routing      6 of 6 items passed, 220 s
+   PASS  rtl          7 of 7 items passed, 286 s
+   PASS  lvs          7 of 7 items passed, 313 s
+   PASS  drc          3 of 3 items passed, 1786 s
+   cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 4
+   setup_slack_ns 0.110941, hold_slack_ns 0.021481
+
+   eco-metal: tests/eco_metal/top_beyond_reach.txt refused, no free spare of the function xnor2 within 30 um
+   eco-metal: tests/eco_metal/no_net.txt refused, net _9999999_ does not exist
+
 Not checked
 -----------
 
-The top's test layout was not run over the seven checks, since its layout
-is being rebuilt. The functional change was not run through ``gatesim``,
+The functional change was not run through ``gatesim``,
 ``coverage``, ``mutants``, ``crossings``, power, IR drop or the rest of
 sign-off, and the slice's new views and the top's run with them were not
-made. Neither ``make signoff`` nor ``make ci`` was run as a whole.
+made. The release run of ``make signoff`` (runs/release_1.6.txt) runs every test of this record again.
