@@ -19,6 +19,10 @@ set ::clock_tree_built 1
 read_sdc $::env(RIU_VIEW_SDC)
 set_propagated_clock [all_clocks]
 
+# each arc on its own, as the flat netlist is timed
+source $::env(RIU_VIEW_HOOKS)
+riu_views_per_arc
+
 # timing model
 set_clock_latency -source 0 [all_clocks]
 report_clock_latency -digits 1

@@ -54,11 +54,12 @@ $(HANDOFF_VIEW_SDC): $(TOP_CONSTRAINTS)
 HANDOFF_BLOCKED_LAYERS := M1 M2 M3 M4 M5 M6 M7 M8
 HANDOFF_OPEN_LAYERS := M9 Pad
 
-$(HANDOFF_TOP)/riu_top.lef: $(HANDOFF_WORK)/inputs.sha256 $(HANDOFF_VIEW_SDC) scripts/top_views.tcl scripts/lef_outline.py
+$(HANDOFF_TOP)/riu_top.lef: $(HANDOFF_WORK)/inputs.sha256 $(HANDOFF_VIEW_SDC) scripts/top_views.tcl tools/view_hooks.tcl scripts/lef_outline.py
 	rm -rf $(HANDOFF_VIEWS_RAW) && mkdir -p $(HANDOFF_VIEWS_RAW) $(@D)
 	for corner in $(HANDOFF_CORNERS); do \
 	  $(HANDOFF_FLOW) run RUN_SCRIPT=$(abspath scripts/top_views.tcl) RUN_LOG_NAME_STEM=views_$$corner \
 	    RIU_VIEW_CORNER=$$corner RIU_VIEWS=$(abspath $(HANDOFF_VIEWS_RAW)) RIU_VIEW_SDC=$(abspath $(HANDOFF_VIEW_SDC)) \
+	    RIU_VIEW_HOOKS=$(abspath tools/view_hooks.tcl) \
 	    RIU_VIEW_ODB=$(abspath $(HANDOFF_TOP_FINAL))/riu_top.odb RIU_VIEW_SPEF=$(abspath $(HANDOFF_TOP_FINAL))/riu_top.spef \
 	    RIU_VIEW_SLICE_LIB=$(abspath $(HANDOFF_SLICE_VIEWS))/riu_slice_$$corner.lib RIU_VIEW_SRAM_LIB=$(RIU_SRAM_LIB) \
 	    > /dev/null || { tail -n 20 $(HANDOFF_WORK)/logs/views_$$corner.log; exit 1; }; \
