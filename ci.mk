@@ -42,6 +42,8 @@ ci-layout:
 	@scripts/ci_step.sh $(CI_OUT) constraint_guard_bad_input $(MAKE) --no-print-directory constraint-guard-bad-input
 	@scripts/ci_step.sh $(CI_OUT) floorplan_check_spare_bad_input $(MAKE) --no-print-directory floorplan-check-spare-bad-input
 	@scripts/ci_step.sh $(CI_OUT) eco_figures_bad_input $(MAKE) --no-print-directory eco-figures-bad-input
+	@scripts/ci_step.sh $(CI_OUT) check_views_tied_pins $(MAKE) --no-print-directory check-views-tied-pins
+	@scripts/ci_step.sh $(CI_OUT) check_views_tied_pins_bad_input $(MAKE) --no-print-directory check-views-tied-pins-bad-input
 	@scripts/ci_step.sh $(CI_OUT) eco_metal_slice $(MAKE) --no-print-directory eco-metal-signoff-slice \
 	  ECO_METAL_SIGNOFF_OUT=$(abspath $(CI_OUT)) ECO_METAL_CHECKS=frozen,equiv,rtl,slack
 	@scripts/ci_step.sh $(CI_OUT) eco_metal_slice_refusals $(MAKE) --no-print-directory eco-metal-slice-refusals \

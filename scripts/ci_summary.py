@@ -26,6 +26,8 @@ EXPECTED = [
     "constraint_guard_bad_input",
     "floorplan_check_spare_bad_input",
     "eco_figures_bad_input",
+    "check_views_tied_pins",
+    "check_views_tied_pins_bad_input",
     "eco_metal_slice",
     "eco_metal_slice_refusals",
 ]

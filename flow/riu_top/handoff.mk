@@ -258,3 +258,43 @@ check-views-full-adder:
 	  $(HANDOFF_STA) -no_splash -threads 1 -exit scripts/port_arcs.tcl > $(HANDOFF_ADDER)/arcs.log 2>&1 \
 	  || { tail -n 20 $(HANDOFF_ADDER)/arcs.log; exit 1; }
 	$(CHECK_VIEWS) --level fa_arc --only liberty --lib SS=$(HANDOFF_ADDER)/fa_arc_SS.lib --arcs SS=$(HANDOFF_ADDER)/fa_arc_SS.tsv
+
+# The tied-pin case: reg_we's path of release 1.6's top, whose AO32x1 takes one net on A2 and A3, with its
+# extracted wires, beside the same path with the pins apart and with the AO22x1 that the gate computes. The
+# models must match the open timer when written per arc, as the hand-off writes them, and the bad input,
+# written with the router's default, must fail on the tied gate alone.
+.PHONY: check-views-tied-pins check-views-tied-pins-bad-input joint-arc-spef
+HANDOFF_JOINT := $(BUILD)/joint_arc_case
+
+# $(call joint_arc_case,FOLDER,PER_ARC)
+define joint_arc_case
+	@rm -rf $(1) && mkdir -p $(1)
+	RIU_CASE_LEFS='$(FLAT_LEFS)' RIU_CASE_LIBS='$(strip $(HANDOFF_ADDER_LIBS))' RIU_CASE_NETLIST=tests/cases/joint_arc.v \
+	  RIU_CASE_SPEF=tests/cases/joint_arc.spef RIU_CASE_CLOCK_SDC=constraints/riu.clock.sdc RIU_CASE_PER_ARC=$(2) \
+	  RIU_VIEW_HOOKS=tools/view_hooks.tcl RIU_CASE_MODEL=$(1)/joint_arc_SS.lib \
+	  $(PNR_TOOL) -no_splash -threads 1 -exit tests/joint_arc_model.tcl > $(1)/model.log 2>&1 \
+	  || { tail -n 20 $(1)/model.log; exit 1; }
+	RIU_ARC_TOP=joint_arc RIU_ARC_LIBS='$(strip $(HANDOFF_ADDER_LIBS))' RIU_ARC_NETLIST=tests/cases/joint_arc.v \
+	  RIU_ARC_SPEF=tests/cases/joint_arc.spef RIU_ARC_NO_HOLD= RIU_ARC_CLOCK_SDC=constraints/riu.clock.sdc RIU_ARC_LOAD=10 \
+	  RIU_ARC_OUT=$(1)/joint_arc_SS.tsv $(HANDOFF_STA) -no_splash -threads 1 -exit scripts/port_arcs.tcl > $(1)/arcs.log 2>&1 \
+	  || { tail -n 20 $(1)/arcs.log; exit 1; }
+endef
+
+check-views-tied-pins:
+	$(call joint_arc_case,$(HANDOFF_JOINT)/per_arc,1)
+	$(CHECK_VIEWS) --level joint_arc --only liberty --lib SS=$(HANDOFF_JOINT)/per_arc/joint_arc_SS.lib \
+	  --arcs SS=$(HANDOFF_JOINT)/per_arc/joint_arc_SS.tsv
+
+check-views-tied-pins-bad-input:
+	$(call joint_arc_case,$(HANDOFF_JOINT)/joint,0)
+	@if $(CHECK_VIEWS) --level joint_arc --only liberty --lib SS=$(HANDOFF_JOINT)/joint/joint_arc_SS.lib \
+	  --arcs SS=$(HANDOFF_JOINT)/joint/joint_arc_SS.tsv > $(HANDOFF_JOINT)/joint/check.log 2>&1; then \
+	  echo "check-views-tied-pins-bad-input: the model with joint inputs passed"; exit 1; fi
+	@grep '^FAIL' $(HANDOFF_JOINT)/joint/check.log
+	@! grep '^FAIL' $(HANDOFF_JOINT)/joint/check.log | grep -v ' reg_we ' \
+	  || { echo "check-views-tied-pins-bad-input: a port without a tied gate failed"; exit 1; }
+	@echo "check-views-tied-pins-bad-input: the model with joint inputs failed at reg_we alone"
+
+# The case's wires, cut from the routed top's SPEF again
+joint-arc-spef: $(TOP_FINAL)/riu_top.gds
+	tests/joint_arc_spef.sh $(TOP_FINAL)/riu_top.spef tests/cases/joint_arc.spef
