@@ -409,3 +409,19 @@ was closed again without an ECO.
      - ``make handoff`` with ``check-views`` at every port of both levels
        (runs/handoff.txt), and ``make check-views-full-adder``, which still
        fails on its nine-cell case
+   * - V-2
+     - With the full adder barred, ``check-views`` failed 20 items of the
+       new top at ``reg_we``, ``wr0_valid``, ``reg_wdata[22]`` and
+       ``reg_wdata[29]``, by up to 15.18 ps. Each path crosses a gate that
+       takes the port's signal on two pins. The router times such pins as
+       switching together and writes that into the models, and the routed
+       timing in the open timer takes each arc on its own.
+     - serious
+     - The top's models are written per arc (tools/view_hooks.tcl), as
+       Liberty-based timing of the flat netlist sees the block. The four
+       gates stay in the layout. Keeping tied pins off port paths in
+       synthesis is left open.
+     - ``make handoff`` on release 1.6's layout, every item within 1.44 ps
+       (runs/handoff.txt), and ``make check-views-tied-pins``, whose bad
+       input, written with the router's default, fails at ``reg_we`` alone
+       (both in CI)

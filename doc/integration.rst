@@ -504,6 +504,14 @@ that the check finds wrong, and its settings are unchanged. A later layout
 that puts an adder's sum on a port's path again would bring the fault back,
 and ``make check-views`` would fail on it.
 
+The top's models are written with each arc timed on its own. The router
+times two input pins of one gate on one net as switching together, which
+Liberty's arcs and the flat netlist's timing do not. Release 1.6's synthesis
+left four such gates on input ports' paths (an AO32x1 with A2 and A3 tied,
+three times, and an AO331x1), and models written with the router's default
+were 12 to 21 ps apart from the routed timing there. ``make
+check-views-tied-pins`` shows it on ``reg_we``'s path with its wires.
+
 On release 1.2's layout (4bffdc1) nine items were outside the check's 5 ps,
 all inputs of the spine's ingress. An integrator who still holds release
 1.2's views should use these routed figures in place of the model's.
@@ -919,11 +927,14 @@ on the 1.8 mW counted for each SRAM.
        (runs/signoff_riu_slice.txt)
    * - timing models against the routed levels, every port, SS, TT and FF
      - 5 ps
-     - every item of both levels within, the top's 8,739 at worst 0.22 ps
-       optimistic (``flit_data``) and the slice's 5,556 at worst 0.10 ps
+     - every item of both levels within, the top's 8,739 at worst 0.27 ps
+       optimistic (``cmpl_data``) and the slice's 5,556 at worst 0.10 ps
        (``flit_credit``). On release 1.2's layout 9 of the top's items were
-       outside, through full adders, at worst ``fence_valid`` setup 13.30 ps
-     - ``make handoff`` on the layout of commit d9e7432 (runs/handoff.txt)
+       outside, through full adders, and on release 1.6's 20 were with the
+       models written with the router's default, through gates with two
+       pins on one net, at worst ``reg_we`` hold 15.18 ps
+     - ``make handoff`` on the layout of release 1.6, commit bce4b8c
+       (runs/handoff.txt)
    * - longest scan chain
      - 300 flops
      - 284 flops in the spine, 281 in a slice

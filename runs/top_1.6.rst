@@ -175,6 +175,21 @@ slices as black boxes and ``scan_en`` at 0 (runs/rtl_proof_1.6.rst). The
 open points are arithmetic that synthesis merged into the slice select, not
 joined registers.
 
+Hand-off
+--------
+
+The first ``make handoff`` on this layout failed ``check-views`` at 20
+items of four input ports (``reg_we``, ``wr0_valid``, ``reg_wdata[22]`` and
+``[29]``), by up to 15.18 ps. Each path crosses a gate that takes the port's
+signal on two pins, which synthesis made (AO32x1 with A2 and A3 tied, and
+one AO331x1). The router times such pins as switching together and wrote
+that into the models, and the routed timing in the open timer takes each arc
+on its own. Release 1.2's netlist had no such gate on a port path. The
+models are now written per arc (tools/view_hooks.tcl), and the second run
+passes every item of both levels, the top's within 1.44 ps, and writes
+``MANIFEST.tsv`` (runs/handoff.txt). ``make check-views-tied-pins`` keeps
+``reg_we``'s path with its wires as a case, and its bad input fails.
+
 Not checked
 -----------
 
