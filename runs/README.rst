@@ -588,9 +588,9 @@ with the same DEFs and slice GDS as the working build and every check
 passing (`release_1.4.txt <release_1.4.txt>`_).
 Release 1.5 (commit d9e7432) was run from a fresh clone in the same way
 (`release_1.5.txt <release_1.5.txt>`_).
-Release 1.6 (the top from its own RTL) was run from a fresh clone of
-daca9b4 in the same way, with the same DEFs, slice GDS and LEF as the
-working build and all 16 lines of the summary passing
+Release 1.6 (commit eeb0e7f, the top from its own RTL) was run from a fresh
+clone in the same way, with the same DEFs, slice GDS and LEF as the working
+build and all 16 lines of the summary passing, and so was daca9b4 before it
 (`release_1.6.txt <release_1.6.txt>`_).
 
 .. _slice_fd48_scan.rst: slice_fd48_scan.rst
