@@ -83,13 +83,14 @@ model/README.rst records. A row that no test or run covers says so.
        slice's slot takes 8 cycles to reach the write-set.
      - serious
      - No design change. The 7-cycle bound is specified for writes that do
-       not wait for the slot. The contended worst case is reported, not
-       bounded.
+       not wait for the slot. The figure for two writes offered to one
+       slice in one cycle is reported; a write that waits longer has no
+       bound.
      - ``+test=workload``, ``CHECK log latency at the LOGGED counter``, which
-       prints the uncontended figure ``log_latency`` and the contended worst
-       case ``log_latency_contended``. The sign-off goal on
-       ``bench_log_latency`` (at most 7, signoff/riu_top.limits.toml) fails a
-       run above the bound.
+       prints the uncontended figure ``log_latency`` and, for two writes
+       offered to one slice in one cycle, ``log_latency_contended``. The
+       sign-off goal on ``bench_log_latency`` (at most 7,
+       signoff/riu_top.limits.toml) fails a run above the bound.
    * - DR-7
      - The unit is reset with acknowledgments outstanding. They arrive after
        the sweep and name an epoch that is now empty, so the 15-bit count

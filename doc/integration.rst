@@ -210,14 +210,16 @@ the two-stage synchronizer inside the unit. It must be held low for at least
 synchronously through a register pipeline. After release the unit clears its
 directory (256 cycles), and ``wr0_ready``, ``wr1_ready``, ``fence_ready`` and
 ``ack_ready`` stay low until that sweep ends, about 260 cycles after release.
-Register requests other than ``DIR_CMD`` are served within 4 cycles of
-release. A directory access waits for the sweep to end, which ``STATUS`` bit
-5 shows.
+Register requests other than writes to ``DIR_CMD`` are served within 4
+cycles of release. A directory access waits for the sweep to end, which
+``STATUS`` bit 5 shows.
 
 When ``rst_n`` falls, the ready and valid outputs drop at once, and the
 spine's units reset at the next rising edge, so no transfer offered from
 then on is taken, and no flit, credit or acknowledgment is counted. The
-slices reset two edges later. Until release 1.3 the spine's units also
+slices reset three edges later, two through the reset pipeline and one
+through the register on each slice's ``rst_n`` port, and leave reset one
+cycle after the spine's units. Until release 1.3 the spine's units also
 waited those two edges and could take a transfer that the port no longer
 showed (review finding L-1).
 

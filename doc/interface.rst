@@ -236,8 +236,10 @@ A write accepted in cycle t without contention is in the write-set at the
 edge that ends cycle t+5, and shows in ``LOGGED`` from cycle t+6 (the
 log latency, 6 cycles, against a bound of 7). A write waits for its slice
 when the other stream, a fence or a directory access takes the slice's slot
-in the same cycle; the order between items offered in one cycle to one slice
-is free, and either write of two to the same page may be the one logged.
+in the same cycle. A slice logs each stream's writes in the order they were
+taken, and a write may be logged after one that the other stream took up to
+two cycles later; of two such writes to the same page, either may be the one
+logged.
 
 Each slice logs one write per cycle. Both streams are taken every cycle while
 their writes go to different slices.
@@ -250,7 +252,12 @@ There are four epochs, numbered 0 to 3, used in rotation. After reset epoch
 the next. Writes accepted before the fence, and in the same cycle as it,
 belong to the epoch that it closes; writes accepted later belong to the next.
 While a fence waits to be passed to the slices, the write streams are held
-(``wr0_ready`` and ``wr1_ready`` low).
+(``wr0_ready`` and ``wr1_ready`` low). The fence unit counts the epoch closed
+from the second cycle after the fence is passed to the slices. For a fence
+taken in cycle t, an acknowledgment taken, or a register read with R, in
+cycle t+2 or later sees the epoch closed when no write was taken in cycle t
+or waits from before, and in cycle t+6 or later in every case. Earlier ones
+see it open.
 
 At most three epochs are closed and not yet retired. A fence that would open
 an epoch still in use is not taken: ``fence_ready`` stays low until the
@@ -289,17 +296,27 @@ zero. Its completion is then offered on ``cmpl_``, and the epoch is free.
 Completions leave in fence order. The completion is offered within five
 cycles of the fence's last acknowledgment, counted from the cycle in which
 that acknowledgment is taken to the first cycle of ``cmpl_valid``, or within
-five cycles of the previous completion's transfer if that is later.
+five cycles of the previous completion's transfer if that is later. A fence
+whose epoch gets no acknowledgment has no bound of its own. It completes once
+every slice has drained the epoch, in fence order.
 ``cmpl_valid`` stays high until the completion is taken.
 
 Registers
 ---------
 
 Registers are 32 bits wide. Reads of unlisted addresses return zero, and
+writes to them are ignored. Bits outside the listed fields read as zero, and
 writes to them are ignored. Each request is acknowledged in cycle R+5,
 except a write to ``DIR_CMD``, which is acknowledged once the directory
 access is done. A read of a slice counter returns its value at the start of
-cycle R+3.
+cycle R+3. A read of any other register returns its value in cycle R+1.
+``OUTSTANDING`` counts a flit from the cycle after it is on the port, and an
+acknowledgment from the second cycle after it is taken. An ``ERROR`` bit
+shows from the third cycle after the acknowledgment or credit pulse that sets
+it, and a write of 1 clears it from cycle R+2, unless an acknowledgment or
+credit pulse of cycle R-1 or later sets it again. ``STATUS`` bit 5 rises one
+cycle before the ready outputs, and a retired epoch leaves the closed count
+in the first cycle of its ``cmpl_valid``.
 
 .. list-table::
    :header-rows: 1
@@ -373,7 +390,8 @@ it is low, and until the directory sweep ends, every ready output
 (``wr0_ready``, ``wr1_ready``, ``fence_ready``, ``ack_ready``) is low,
 ``flit_valid`` and ``cmpl_valid`` are low, and no transfer is taken.
 ``reg_ack`` is low while ``rst_n`` is low, and register requests other than
-``DIR_CMD`` are served once the synchronizer has released the logic.
+writes to ``DIR_CMD`` are served once the synchronizer has released the
+logic.
 
 The outputs drop as soon as ``rst_n`` falls, through the synchronizer's
 asynchronous clear. The spine's units (ingress, flit merge, fence and
@@ -381,9 +399,10 @@ registers) reset at the first rising edge after the fall, so nothing that
 arrives at a port from then on is taken or counted. For example, a write
 offered on ``wr0`` in the cycle in which ``rst_n`` falls is not taken, because
 ``wr0_ready`` is already low when the edge samples it, and the ingress is in
-reset at that edge. The slices reset two edges later through the reset
-pipeline, and the units leave reset together when the pipeline releases
-them. ``make reset-entry`` checks this at every handshake.
+reset at that edge. The slices reset three edges later, two through the
+reset pipeline and one through the register on each slice's ``rst_n`` port,
+and leave reset one cycle after the spine's units. ``make reset-entry``
+checks this at every handshake.
 
 Reset empties every queue, FIFO, skid buffer and open flit, clears
 the filter, every write pointer, overflow mark, sharer union, outstanding
@@ -392,12 +411,13 @@ the flit credit counter to ``FLIT_CREDITS``, and opens epoch 0. After
 release each slice writes state invalid to both ways of all 256 sets of its
 directory (the sweep, 256 cycles); the write-set SRAMs are not cleared,
 because their write pointers are. ``STATUS`` bit 5 and the ready outputs rise
-when every slice has finished. Register requests other than ``DIR_CMD`` are
-served during the sweep.
+when every slice has finished. Register requests other than writes to
+``DIR_CMD`` are served during the sweep.
 
 Flits sent before a reset are forgotten. The link controller shares the
-unit's reset and discards their acknowledgments; any that still arrive after
-it name an epoch that is not closed, or underflow a count, and set ``ERROR``.
+unit's reset and discards their acknowledgments. One that arrives before the
+unit has sent a flit of its epoch names an epoch that is not closed, or
+underflows a count, and sets ``ERROR``. A later one is taken as real.
 
 Requests that meet
 ------------------
@@ -434,8 +454,8 @@ Requests that meet
      - everything in flight is lost; see Reset
    * - a transfer offered in the first cycle after reset
      - not taken until the sweep has ended (about 260 cycles); register
-       requests other than ``DIR_CMD`` are taken after the synchronizer
-       releases the logic (within 4 cycles)
+       requests other than writes to ``DIR_CMD`` are taken after the
+       synchronizer releases the logic (within 4 cycles)
 
 Slice-to-spine interface
 ------------------------
@@ -500,8 +520,9 @@ registered inside the slice, and every spine end is registered too.
    * - ``flit_done``
      - out
      - 1
-     - a done marker (no flit) for the epoch in ``flit_data`` bits 2 to 1:
-       the slice has nothing to send for it
+     - a done marker (no flit), raised with ``flit_valid`` and
+       ``flit_last``, for the epoch in ``flit_data`` bits 2 to 1: the slice
+       has nothing to send for it
    * - ``flit_credit``
      - in
      - 1
@@ -518,4 +539,5 @@ credits let one slice draining alone send one flit a cycle.
 
 A counter read: ``rb_req`` at the slice's port in cycle T is registered at
 the end of T; the slice returns the counter's value at the start of cycle
-T+1 on ``rb_rdata`` with ``rb_ack`` in cycle T+2.
+T+1 on ``rb_rdata`` with ``rb_ack`` in cycle T+2. A slice takes no counter
+request in the first cycle in which its ``rst_n`` is high.

@@ -131,8 +131,9 @@ write takes 6 of the 7 cycles allowed. The spare cycle is
 margin and is only spent when a timing report calls for it. A write can also
 wait in its skid buffer while the other stream, a fence marker or a
 directory access holds its slice's slot. The 7-cycle bound applies to writes
-that do not wait, and the testbench reports the contended worst case
-separately.
+that do not wait. The testbench reports separately the case of two writes
+offered to one slice in one cycle; a write that waits longer for its slot
+has no bound.
 
 The hash is taken ahead of the skid register because the E1 path to the far
 slices is the longest wire in the spine. With the hash moved to E0, that path
@@ -316,8 +317,9 @@ listed in doc/interface.rst. The write-set SRAMs are not cleared, because
 their write pointers are.
 
 Flits sent before a reset are forgotten. The link controller shares the
-unit's reset and discards their acknowledgments, and ``ERROR`` records any
-that still arrive.
+unit's reset and discards their acknowledgments. ``ERROR`` records one that
+arrives before the unit has sent a flit of its epoch; a later one is taken
+as real.
 
 Model checking
 ~~~~~~~~~~~~~~
@@ -715,7 +717,7 @@ Clocking
 
 There is one clock, ``core_clk``, at 800 MHz in ``func`` and 100 MHz in
 ``shift`` on the same tree. It enters at the middle of the leg's south
-edge. A scripted H-tree on M6 and M7, at double width and spacing, runs north
+edge. A scripted H-tree on M6 and M7, at double spacing, runs north
 through the leg to the channel's centre line (y = 154 um), west along the
 channel to the point between the slice columns (x = 111 um), and splits to
 one tap at each slice's clock pin. The taps lie about 55 um east and west and
@@ -957,7 +959,7 @@ Known risks
      - answer
    * - The four 256-bit flit buses and the four write paths share the M6 and
        M7 tracks of the spine with the clock tree.
-     - The tree is scripted and routed first, at double width and spacing.
+     - The tree is scripted and routed first, at double spacing.
        The write paths carry only the valid bit, item kind, page and entry
        (87 wires a slice), since bits 127 to 38 of a write are dropped at the
        port. The channel has about 468 M6 tracks against 1,032 flit wires, so
