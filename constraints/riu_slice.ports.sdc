@@ -16,7 +16,8 @@ set output_budget [expr {$shift_mode ? $clock_period / 2 : 850}]
 # FIFO's entries capture the flits and the spine's registers the rest. In flat timing of 4f7030c at SS, the
 # latest FIFO entry asked for slice0's flit_data[47] to hold 70 ps after the mean, against the 35 ps of this
 # budget, because the spine's balance let clock groups overshoot their aim. It now keeps every group within
-# 5 ps of its aim, and the least margin on this budget in flat timing is +2.6 ps (runs/top_closure.rst).
+# 5 ps of its aim. In the flat timing of release 1.6 the least margin on this budget is +50.8 ps (u_slice3
+# dir_entry[18] at SS, runs/check_targets.txt).
 set flit_hold -35
 set output_hold -35
 

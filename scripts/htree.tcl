@@ -4,7 +4,8 @@ set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
 # masters and spacing
-# The double-width M6 and M7 wires are fast, so a BUFx16f drives 160 um of trunk with about 40 ps.
+# M6 and M7 have about 60% of M4's and M5's resistance per um at the least width (the platform's layer RC),
+# and the doubled spacing lowers their coupling, so a BUFx16f drives 160 um of trunk with about 40 ps.
 set trunk_cell BUFx16f_ASAP7_75t_R
 set arm_cell BUFx12f_ASAP7_75t_R
 set tap_cell BUFx6f_ASAP7_75t_R
